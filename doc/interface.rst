@@ -150,52 +150,63 @@ at index ``{s, ty[3:1], tx[5:2]}``. An entry holds:
      - field
    * - 0
      - present
-   * - 1
-     - format: 0 raw, 1 delta
-   * - 11:2
-     - sector pointer
-   * - 15:12
+   * - 2:1
+     - count code ``n``: the tile takes ``C = 4 * (n + 1)`` sectors
+   * - 10:3
+     - pointer ``q``: the tile starts at sector ``4 * q``
+   * - 13:11, 16:14, 19:17, 22:20
+     - width codes of the R, G, B and A deltas
+   * - 26:23
      - ``tx[9:6]``
-   * - 21:16
+   * - 32:27
      - ``ty[9:4]``
-   * - 33:22
+   * - 33
      - 0
 
 A tile hits when its entry is present and both high-coordinate fields match.
+Width code ``k`` gives a delta of ``k`` bits for ``k`` = 0 to 6, and of 8 bits
+for ``k`` = 7.
 
 Each slice has a pool of 1,024 sectors of 16 bytes. Sector ``p`` lies in bank
 ``p[1:0]`` at word ``p[9:2]``, so any four consecutive sectors are read in one
-cycle.
+cycle. Sector numbers are taken modulo 1,024, so a tile that starts within
+its own length of the pool's end continues at sector 0.
 
-Tile formats
-------------
+Tile format
+-----------
 
 Pixels are RGBA8, with R in bits 7:0, G in 15:8, B in 23:16 and A in 31:24.
-Every row of a tile decodes on its own.
+A tile is delta-compressed at a rate that the writer chooses for it, and
+takes 4, 8, 12 or 16 sectors.
 
-.. list-table::
-   :header-rows: 1
+* The tile's data is numbered from bit 0. Bit ``b`` is bit ``b mod 128`` of
+  sector ``4q + floor(b / 128)``.
+* Row ``r`` (0 to 7) takes bits ``16Cr`` to ``16C(r + 1) - 1``. Bit ``i`` of a
+  row below is bit ``16Cr + i`` of the tile.
+* Bits 31:0 of a row are its base pixel, which is pixel 0.
+* With widths ``w0`` to ``w3`` for R, G, B and A and ``P(c) = w0 + ... +
+  w(c-1)``, the delta of pixel ``j`` (1 to 7) in channel ``c`` takes the
+  ``w(c)`` bits from bit ``32 + 7P(c) + (j - 1)w(c)`` upward, least
+  significant first. The seven deltas of R come first, then those of G, B
+  and A.
+* Channel ``c`` of pixel ``j`` is the base's channel ``c`` plus the
+  sign-extended delta, modulo 256. A width of 0 gives a delta of 0. Bits of
+  the row from ``32 + 7(w0 + w1 + w2 + w3)`` upward are ignored.
 
-   * - format
-     - sectors per tile
-     - pointer alignment
-     - row ``r``
-   * - raw (0)
-     - 16
-     - 16 sectors (the hardware ignores pointer bits 3:0)
-     - sector ``ptr + 2r`` holds pixels 0 to 3, ``ptr + 2r + 1`` pixels 4 to 7,
-       pixel ``j`` of a sector in bits ``32j+31:32j``
-   * - delta (1)
-     - 8
-     - 8 sectors (the hardware ignores pointer bits 2:0)
-     - sector ``ptr + r`` holds a base pixel in bits 31:0 and, for pixel
-       ``j`` and channel ``c`` (R, G, B, A = 0 to 3), a signed 3-bit delta in
-       bits ``32 + 12j + 3c + 2 : 32 + 12j + 3c``. The channel is the base
-       channel plus the sign-extended delta, modulo 256.
+Every row decodes on its own, and a tile of 16 sectors with every width 8
+stores any row. The row must fit its stride, ``32 + 7S <= 16C`` with ``S`` the
+sum of the four widths, so ``S`` is at most 4, 13, 22 or 32 for 4, 8, 12 or
+16 sectors.
 
-With these alignments the rows of any beat, including a beat that runs from
-row 7 of one tile to row 0 of the tile below in either format, fall in
-different banks.
+A tag write with present 1 whose width sum exceeds the limit of its count is
+taken as a clear: the entry is written absent, and beats on that tile miss.
+The pointer counts in 4-sector units, so every tile starts in bank 0 and no
+pointer can break the alignment.
+
+A beat at 16 lanes reads two consecutive rows of one tile, or row 7 of one
+tile and row 0 of the tile below. Two rows of one tile lie in at most four
+consecutive sectors, and row 7 of any tile lies in banks 2 and 3 and row 0
+in banks 0 and 1, so every beat reads each bank at most once.
 
 Tile writes
 -----------
@@ -216,16 +227,17 @@ its kind.
    * - 1
      - tag write
      - ``tw_addr[20]`` slot, ``tw_addr[19:10]`` ``ty``, ``tw_addr[9:0]``
-       ``tx``. ``tw_data[0]`` present, ``tw_data[1]`` format,
-       ``tw_data[11:2]`` sector pointer. The slice follows from ``tx`` and the
-       slot. A tag write with present 0 clears the entry.
+       ``tx``. ``tw_data[0]`` present, ``tw_data[2:1]`` count code,
+       ``tw_data[10:3]`` pointer, ``tw_data[22:11]`` the four width codes
+       (R in 13:11). The slice follows from ``tx`` and the slot. A tag write
+       with present 0 clears the entry.
 
 Other address bits are ignored. Commands to one slice take effect in the
 order they were accepted. Commands to different slices are independent.
 
-The store is a cache that the writer fills. To replace a tile, the writer
-clears the tag entry that points at the sectors it will reuse, writes the
-new sectors, then writes the new tag. A beat therefore never pairs an old tag
+The store is a cache that the writer fills. To place a tile, the writer
+clears every tag entry that points at any of the sectors it will reuse,
+writes the new sectors, then writes the new tag. A beat therefore never pairs an old tag
 with new sectors.
 
 Under full read load each slice takes a waiting write within 8 cycles, so
@@ -311,7 +323,19 @@ A beat and a tile write that meet on one tile are ordered by the slice: a
 beat sees every command the slice took before it and none after. Which of the
 two the slice takes first is not specified, so the writer must not change a
 tile while beats may read it, except by the replacement order above. Each
-beat reads a consistent tile.
+row of a beat reads one tile under the tag entry that its lookup found.
+
+A beat reads its tag entry exactly two cycles before it reads the banks. A
+sector-pair write reaches the banks exactly two cycles after the slice's tag
+stage, so the gap is equal for beats and writes, and every beat sees a
+clear, the sector writes behind it and the new tag in the order the slice
+took them. The hub therefore holds no sector write after a clear, and commands to
+one slice may follow each other in consecutive cycles. Under the replacement
+order a row that the slice takes before the clear returns the old tile, one
+taken between the clear and the new tag misses, and one taken after the new
+tag returns the new tile. A sector write outside that order, to a tile that
+is present, is seen by every beat taken after it and decoded with that
+tile's tag.
 
 The older-slot bit is sampled once for each pair, when its backward vector
 reaches the tile finder. Every beat of a pair uses one value. A pair whose

@@ -39,9 +39,15 @@ Names
    * - revisions
      - A0, taped out with spares; A1, a metal-only respin of A0
 
-LANES is 8 or 16. At 24 a beat would be three rows, which divides neither
-the eight rows of a tile column nor the four sectors a cycle that the banks
-give, so any other value stops elaboration.
+LANES is built at 16 and also builds and passes the testbench at 8. The
+requirements accept 8 to 24, but no value above 16 can raise the rate. Each
+slice returns 512 bits a cycle, 16 pixels, and a block that spans two tile
+columns needs 16 row segments of 256 bits on each path, 4,096 bits, so a pair
+takes at least 8 cycles of the return whatever LANES is. A 24-lane beat would
+also be three rows, 768 bits, which the 512-bit return cannot carry. LANES 24
+therefore stops elaboration with that reason in the name of the missing
+module, and it stands as an open item against the requirements. 16 is the
+largest value that meets the rate in proportion, so it is the one built.
 
 Slices, frames and tiles
 ------------------------
@@ -59,11 +65,29 @@ different slices.
 Each slice has two 256x34 tag arrays, one for even and one for odd tile rows,
 so a beat that runs from row 7 of one tile into row 0 of the tile below reads
 both tags in one cycle. Tags are direct-mapped on the low tile coordinates
-and hold a present bit, the high coordinates, the sector pointer and the
-format. The four 256x128 SRAMs are the banks of a pool of 1,024 sectors of
-16 bytes. The pool holds far fewer tiles than the tags index, so the store is
-a cache that the writer fills and manages. A beat on an absent tile returns
-zero pixels and sets ``STATUS.miss``.
+and hold a present bit, the high coordinates, the sector pointer, the
+sector count and the four channels' delta widths. The four 256x128 SRAMs are
+the banks of a pool of 1,024 sectors of 16 bytes. The pool holds far fewer
+tiles than the tags index, so the store is a cache that the writer fills and
+manages. A beat on an absent tile returns zero pixels and sets
+``STATUS.miss``.
+
+Tiles are delta-compressed at a rate the writer picks for each tile. A tile
+takes 4, 8, 12 or 16 sectors from a pointer in 4-sector units, so every tile
+starts in bank 0. Its eight rows lie at a stride of count x 16 bits, and each
+row holds a base pixel and seven deltas a channel at widths of 0 to 6 or 8
+bits that the tag gives for the whole tile. The tag packs them into 33 bits:
+present (1), high coordinates (10), pointer (8), count (2) and four 3-bit
+width codes (12). A row must fit its stride, 32 + 7 x (sum of widths) <= 16 x
+count, and the slice writes a tag that breaks this rule as absent. Deltas
+are taken from the row's base, so a row decodes without its neighbours. The
+exact layout is in the interface specification.
+
+Two rows of one tile span at most 384 bits from a 64-bit boundary, or 512
+bits from a sector boundary at 16 sectors, so they lie in at most four
+consecutive sectors, one in each bank. Row 7 of any tile lies in its last one
+or two sectors (banks 2 and 3) and row 0 in its first one or two (banks 0
+and 1), so a beat that straddles two tiles also reads each bank once.
 
 After every core reset each slice clears its 512 tag entries, both arrays in
 parallel, in 256 cycles. The tile-write and vector ports stay closed until it
@@ -82,8 +106,8 @@ is done, so a never-written tile cannot hit a stale entry.
      - 4 banks x 256
      - 16 bytes each, 16 KB a slice
    * - sectors a tile
-     - 16 raw, 8 delta
-     - so a full pool holds 64 raw or 128 delta tiles
+     - 4, 8, 12 or 16
+     - so a full pool holds 64 to 256 tiles
    * - rows a cycle
      - 2 at 16 lanes
      - 4 sectors at most, one from each bank
@@ -181,6 +205,62 @@ tile finder, the crossbar 1, and the aligner 2. The workload run measures a
 largest latency of 19 cycles, which includes the cycles that ``vec_ready``'s
 pacing lets a backward vector wait for the pair before it. One cycle is left.
 A register added for wire length must be paid for inside its own level.
+
+Slice pipeline
+--------------
+
+The slice's six cycles of the budget are its input register and five
+stages. The decode needs about 20 levels of logic, too many for one cycle at
+740.7 ps, so it is split. The row's place in the banks and the decoder's
+field offsets follow from the tag alone, so they are formed while the banks
+are read, and only the data path waits for the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - 1
+     - input register
+     - beat request or tile command, one a cycle
+   * - 2
+     - tag read
+     - both tag arrays read (or written by a tag command)
+   * - 3
+     - compare
+     - hit, count, pointer and widths of each row into the sector register
+   * - 4
+     - bank read
+     - bank words from pointer and row unit; in parallel, the one-hot unit
+       selects of each row and the decoder's width and offset selects
+   * - 5
+     - row placement
+     - each row taken out of the four bank words in 64-bit units
+   * - 6
+     - decode
+     - channel segments cut out by offset, deltas by width, sign-extended
+       and added to the base, into the return register
+
+A row of a tile of ``n + 1`` sector groups is ``n + 1`` units of 64 bits and
+starts at unit ``(n + 1) r`` of the tile. It lies in one sector, or two at 12
+and 16 sectors, and each bank is read at ``pointer + sector / 4``. Unit
+``k`` of the row is unit ``(first unit + k) mod 8`` of the four bank words,
+a one-hot choice of 8 for each 64 bits. The decoder then takes each
+channel's seven deltas from a segment that starts at ``32 + 7P(c)``, a
+one-hot choice of up to 25 offsets, and each delta bit by a one-hot choice
+of the width code that also sign-extends it.
+
+A beat reads its tags two cycles before its banks. A sector-pair write goes
+through two registers behind the input register and writes the banks in
+cycle 4, the same cycle a beat taken with it would read them, and a tag
+write acts in cycle 2 like a beat's tag read. Beats and commands therefore
+act in the order the slice takes them, and a clear, the sector writes behind
+it and the new tag need no hold at the hub. A sector write that went
+straight to the banks would be the hazard: a clear and a sector write one
+and two cycles after a beat's tag read would both pass that beat, which
+would then decode the new sectors with the old widths and no miss. The
+pipeline model in the protocol models covers this order.
 
 Clocks and resets
 -----------------
