@@ -2,10 +2,11 @@ Protocol models
 ===============
 
 Two protocols of Lemongrass-FHS decide correctness across clock domains and
-across partitions, so we model-checked them before their RTL. Both models are
-Murphi, checked with Rumur, and run by ``make model`` outside CI. Each model
-is followed by faulty variants that must fail with a named check, which shows
-that every check can fail.
+across partitions, so we model-checked them before their RTL. A third model
+follows a slice's pipeline cycle by cycle where beats and tile writes meet on
+one tile. The models are Murphi, checked with Rumur, and run by ``make model``
+outside CI. Each model is followed by faulty variants that must fail with a
+named check, which shows that every check can fail.
 
 Register port
 -------------
@@ -188,3 +189,147 @@ Cut down to finish within five minutes:
   middle channel asked for it. With 4 the A0 run passed as well, with
   6,782,574 states in 161 s. The depth changes only how many writes wait, not
   when the head write is sent.
+
+Slice pipeline
+--------------
+
+``model/slice_pipeline.m`` advances one core cycle per rule. It holds one tag
+entry, a pool of two units of four sectors and the three slice stages from
+the input register to the bank stage, each with the item it holds: a beat
+with the entry it looked up, a tag write or clear, or a sector write with its
+unit and data. A tile takes one or two units, starts at either unit and may
+run across the end of the pool. The data of a unit is the number of the tile
+it was written for, and a tag carries the number of the tile whose widths it
+gives. In every cycle the slice takes nothing, a beat or the writer's next
+command, so commands may come in consecutive cycles with beats between any
+two of them. The writer replaces the tile by a clear, the writes of the new
+tile's units and its tag write. It chooses the new tile's place and size at
+the clear.
+
+A beat looks up the entry at the input register (stage 0) and reads the units
+of the tile it found at stage 2. A tag write or clear acts on the entry at
+stage 0. A sector write reaches the units at stage ``WRITE_DELAY``, which is
+2 in the design.
+
+Checks:
+
+* a beat reads only units that hold the tile its lookup named, so it returns
+  the old tile, a miss or the new tile and never a mix;
+* a beat returns exactly the tile, or the miss, that the commands taken
+  before it leave, and no command taken after it changes that;
+* from every state the writer can finish its replacement with no command left
+  in the stages (a liveness property), and no state is stuck.
+
+Decisions the model forced:
+
+* A sector write must reach the banks at the stage where beats read them, two
+  cycles after the tag stage. With a delay of 0 the sector write taken two
+  cycles after a beat reaches the banks in the cycle that the beat reads them
+  (trace below). With a delay of 1 the data checks pass, because a beat that
+  hits and the sector write taken one cycle later never share a unit, but the
+  two use the banks in one cycle, which single-port banks cannot do. With the
+  equal delay, one item a cycle at the input register is one access a cycle
+  at the banks, and the hub needs no hold after a clear.
+* A beat at stage 0 reads the entry before a later stage writes it in the
+  same cycle. The tag must be written at stage 0: written one stage later, a
+  beat taken just after the new tag reads the cleared entry and misses.
+* Where a sector write and a beat meet at the banks in one cycle, the model
+  takes either order. They meet only in the faulty variants, and taking both
+  orders assumes nothing about the macro in a cycle that is a fault anyway.
+* Tile numbers count back from the newest tile, and every tile older than the
+  previous one has the same number. No beat in flight can name one of those,
+  because two clears are at least four cycles apart.
+
+Results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - time (4 threads)
+     - result
+   * - write delay 2 (``make model``)
+     - 828
+     - under 1 s
+     - pass
+   * - write delay 1 (by hand, not in ``make model``)
+     - 644
+     - under 1 s
+     - pass
+
+``make model-race`` runs the faulty variants. It is not part of
+``make model`` and passes only when each variant fails with its check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - faulty variant
+     - check that fails
+   * - write delay 0, sector writes going straight to the banks
+     - beat read sectors under another tag than its lookup found
+   * - tag written one stage after the tag stage
+     - beat result differs from the tile as taken
+   * - writer that repeats its tag write
+     - liveness "replacement finishes"
+
+The table gives the trace of write delay 0. Cycle 0 is the cycle in which
+the slice takes the beat. Tile A is present at unit 0 and the writer puts
+tile B there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - slice takes
+     - stage 0 (tag stage)
+     - stage 2 (bank stage)
+     - entry after the cycle
+     - unit 0 after the cycle
+   * - 0
+     - beat
+     -
+     -
+     - A
+     - A
+   * - 1
+     - clear
+     - beat looks up A
+     -
+     - A
+     - A
+   * - 2
+     - sector write of B
+     - clear
+     -
+     - absent
+     - A
+   * - 3
+     - nothing
+     - sector write of B reaches the banks
+     - beat reads unit 0 for tile A
+     - absent
+     - B
+
+The beat returns B's data decoded with A's widths, and no miss. At the
+design's delay the sector write reaches the banks in cycle 5, after the beat.
+The bench run ``race`` drives a clear and a sector write racing beats on one
+tile at the shortest legal spacing, and covers this case in the RTL.
+
+Left out:
+
+* A second tag entry. A replacement that evicts another tile clears that
+  entry and writes its units, which on that entry is the same clear and
+  sector writes. A beat that straddles two tiles reads each under its own
+  entry.
+* A beat reads every unit of its tile, not only the sectors of its rows,
+  which covers the rows of any beat.
+* A unit is written by one command, where the design takes two sector-pair
+  writes. The model's write stands for the first of them, so a beat that
+  would see part of a unit sees all of it in the model.
+* The hub's arbitration and its forced write slot (see the beat hub model),
+  the decoder and the return. A tag write that breaks the width rule, which
+  acts as a clear, and a sector write outside the replacement order are not
+  modelled.
+
+The model runs in under a second, so nothing was cut to fit.

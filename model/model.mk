@@ -17,7 +17,7 @@ define model_run
 	if [ "$(4)" = pass ]; then \
 	  if [ $$status -ne 0 ]; then grep -A2 'error trace for' $(MODEL_BUILD)/$(1).log; echo "model $(1): FAILED"; exit 1; fi; \
 	else \
-	  if [ $$status -eq 0 ] || ! grep -A2 'error trace for' $(MODEL_BUILD)/$(1).log | grep -qE "$(4)"; then echo "model $(1): expected to fail with: $(4)"; exit 1; fi; \
+	  if [ $$status -eq 0 ] || ! grep -A2 -E 'error trace for|liveness property .* violated' $(MODEL_BUILD)/$(1).log | grep -qE "$(4)"; then echo "model $(1): expected to fail with: $(4)"; exit 1; fi; \
 	  echo "model $(1): fails as expected"; \
 	fi
 endef
@@ -27,16 +27,14 @@ MODEL_CC ?= cc
 # a hold too short shows as either fault, whichever thread finds one first
 MODEL_HOLD_FAULTS := access took effect twice between core resets|acknowledge while the access waits out a core reset
 
-# Each faulty variant after the three models must stop with its own check,
+# Each faulty variant after the four models must stop with its own check,
 # which shows that the check can fail.
-.PHONY: model
-model:
-	@command -v rumur > /dev/null || { echo "model: rumur is not installed (Debian package rumur)"; exit 1; }
-	@command -v $(MODEL_CC) > /dev/null || { echo "model: no C compiler $(MODEL_CC)"; exit 1; }
-	@mkdir -p $(MODEL_BUILD)
+.PHONY: model model-tools
+model: model-tools
 	$(call model_run,register_port,register_port,,pass)
 	$(call model_run,beat_hub_a0,beat_hub,,pass)
 	$(call model_run,beat_hub_a1,beat_hub,-e 's/PRIORITY_A1 : false;/PRIORITY_A1 : true;/' -e 's/HEAD_WAIT_LIMIT : 5; /HEAD_WAIT_LIMIT : 2; /',pass)
+	$(call model_run,slice_pipeline,slice_pipeline,,pass)
 	$(call model_run,register_port_no_hold,register_port,-e 's/HOLD_CYCLES : 24;/HOLD_CYCLES : 0;/',$(MODEL_HOLD_FAULTS))
 	$(call model_run,register_port_hold_16,register_port,-e 's/HOLD_CYCLES : 24;/HOLD_CYCLES : 16;/',$(MODEL_HOLD_FAULTS))
 	$(call model_run,register_port_arm_in_hold,register_port,-e 's/HOLD_CYCLES : 24;/HOLD_CYCLES : 23;/' -e 's/ARM_IN_HOLD : false;/ARM_IN_HOLD : true;/',$(MODEL_HOLD_FAULTS))
@@ -49,3 +47,17 @@ model:
 	$(call model_run,beat_hub_late_tag,beat_hub,-e 's/TAG_WRITE_STAGE : 0;/TAG_WRITE_STAGE : 1;/',beat read a tag out of order)
 	$(call model_run,beat_hub_wait_4,beat_hub,-e 's/HEAD_WAIT_LIMIT : 5;/HEAD_WAIT_LIMIT : 4;/',eligible beat request waited too long)
 	$(call model_run,beat_hub_a1_wait_1,beat_hub,-e 's/PRIORITY_A1 : false;/PRIORITY_A1 : true;/' -e 's/HEAD_WAIT_LIMIT : 5; /HEAD_WAIT_LIMIT : 1; /',eligible beat request waited too long)
+
+model-tools:
+	@command -v rumur > /dev/null || { echo "model: rumur is not installed (Debian package rumur)"; exit 1; }
+	@command -v $(MODEL_CC) > /dev/null || { echo "model: no C compiler $(MODEL_CC)"; exit 1; }
+	@mkdir -p $(MODEL_BUILD)
+
+# SLICE PIPELINE FAULTS
+# Kept out of make model. Sector writes that reach the banks sooner than
+# beats do must show the beat that reads new sectors under the old tag.
+.PHONY: model-race
+model-race: model-tools
+	$(call model_run,slice_pipeline_write_delay_0,slice_pipeline,-e 's/WRITE_DELAY : 2;/WRITE_DELAY : 0;/',beat read sectors under another tag than its lookup found)
+	$(call model_run,slice_pipeline_late_tag,slice_pipeline,-e 's/TAG_WRITE_STAGE : 0;/TAG_WRITE_STAGE : 1;/',beat result differs from the tile as taken)
+	$(call model_run,slice_pipeline_tag_repeated,slice_pipeline,-e 's/^      step := 0;/      step := step;/' -e '/^      undefine next_tag;/d',replacement finishes)
