@@ -24,10 +24,12 @@ module fhs_slice #(
 
   localparam ROWS = LANES / 8;
 
-  // Any other lane count stops elaboration here.
+  // Lane counts other than 8 and 16 stop elaboration. A pair of two-column
+  // blocks needs 4,096 return bits a path, 8 cycles of the 512-bit return
+  // whatever the lanes, and a 24-lane beat of three rows would need 768 bits.
   generate
     if (LANES != 8 && LANES != 16) begin : lanes_check
-      fhs_slice_lanes_must_be_8_or_16 u_stop ();
+      fhs_slice_lanes_must_be_8_or_16_since_24_needs_768_return_bits_of_512 u_stop ();
     end
   endgenerate
 
@@ -84,57 +86,66 @@ module fhs_slice #(
   end
 
   // TAG LOOKUP
-  wire            sector_beat;
-  wire [2:0]      sector_row;
-  wire [ROWS-1:0] sector_hit;
-  wire [ROWS-1:0] sector_format;
-  wire [7*ROWS-1:0] sector_pointer;
+  wire                sector_beat;
+  wire [ROWS-1:0]     sector_hit;
+  wire [3*ROWS-1:0]   sector_tile_row;
+  wire [2*ROWS-1:0]   sector_count;
+  wire [8*ROWS-1:0]   sector_pointer;
+  wire [12*ROWS-1:0]  sector_widths;
 
   fhs_slice_tags #(
     .LANES (LANES)
   ) u_tags (
-    .clk            (clk),
-    .reset_n        (reset_n),
-    .test_enable    (test_enable),
-    .beat           (input_beat),
-    .tag_write      (input_tag_write),
-    .slot           (input_slot),
-    .tx             (input_tx[9:2]),
-    .ty             (input_ty),
-    .row            (input_row),
-    .entry          (input_data[11:0]),
-    .ready          (st_ready),
-    .sector_beat    (sector_beat),
-    .sector_row     (sector_row),
-    .sector_hit     (sector_hit),
-    .sector_format  (sector_format),
-    .sector_pointer (sector_pointer)
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .test_enable     (test_enable),
+    .beat            (input_beat),
+    .tag_write       (input_tag_write),
+    .slot            (input_slot),
+    .tx              (input_tx[9:2]),
+    .ty              (input_ty),
+    .row             (input_row),
+    .entry           (input_data[22:0]),
+    .ready           (st_ready),
+    .sector_beat     (sector_beat),
+    .sector_hit      (sector_hit),
+    .sector_tile_row (sector_tile_row),
+    .sector_count    (sector_count),
+    .sector_pointer  (sector_pointer),
+    .sector_widths   (sector_widths)
   );
 
   // SECTOR BANKS
   wire                row_beat;
   wire                row_miss;
-  wire [ROWS-1:0]     row_format;
   wire [256*ROWS-1:0] row_data;
+  wire [32*ROWS-1:0]  row_width_select;
+  wire [9*ROWS-1:0]   row_green_offset;
+  wire [17*ROWS-1:0]  row_blue_offset;
+  wire [25*ROWS-1:0]  row_alpha_offset;
 
   fhs_slice_banks #(
     .LANES (LANES)
   ) u_banks (
-    .clk            (clk),
-    .reset_n        (reset_n),
-    .test_enable    (test_enable),
-    .pair_write     (input_pair_write),
-    .pair_number    (input_tx[8:0]),
-    .pair_sectors   (input_data),
-    .sector_beat    (sector_beat),
-    .sector_row     (sector_row),
-    .sector_hit     (sector_hit),
-    .sector_format  (sector_format),
-    .sector_pointer (sector_pointer),
-    .row_beat       (row_beat),
-    .row_miss       (row_miss),
-    .row_format     (row_format),
-    .row_data       (row_data)
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .test_enable      (test_enable),
+    .pair_write       (input_pair_write),
+    .pair_number      (input_tx[8:0]),
+    .pair_sectors     (input_data),
+    .sector_beat      (sector_beat),
+    .sector_hit       (sector_hit),
+    .sector_tile_row  (sector_tile_row),
+    .sector_count     (sector_count),
+    .sector_pointer   (sector_pointer),
+    .sector_widths    (sector_widths),
+    .row_beat         (row_beat),
+    .row_miss         (row_miss),
+    .row_data         (row_data),
+    .row_width_select (row_width_select),
+    .row_green_offset (row_green_offset),
+    .row_blue_offset  (row_blue_offset),
+    .row_alpha_offset (row_alpha_offset)
   );
 
   // DECODE
@@ -144,9 +155,12 @@ module fhs_slice #(
   generate
     for (row = 0; row < ROWS; row = row + 1) begin : decode
       fhs_slice_decoder u_decoder (
-        .format  (row_format[row]),
-        .sectors (row_data[256*row +: 256]),
-        .pixels  (pixels[256*row +: 256])
+        .row          (row_data[256*row +: 256]),
+        .width_select (row_width_select[32*row +: 32]),
+        .green_offset (row_green_offset[9*row +: 9]),
+        .blue_offset  (row_blue_offset[17*row +: 17]),
+        .alpha_offset (row_alpha_offset[25*row +: 25]),
+        .pixels       (pixels[256*row +: 256])
       );
     end
   endgenerate

@@ -21,25 +21,23 @@ module fhs_write_port (
 );
 
   // PORT REGISTER
-
+  // The port register takes the command as it arrives, and the slice is
+  // decoded behind it, so that no logic stands between the far fabric's
+  // 400 ps input budget and a flop.
   wire         accept;
-  wire [1:0]   slice;
   reg          port_valid;
   reg  [279:0] port_command;   // address 279:256, data 255:0
-  reg  [3:0]   port_slice;     // one-hot
+  wire [23:0]  port_addr;
+  wire [1:0]   slice;
+  wire [3:0]   port_slice;     // one-hot
 
   assign accept = tw_valid & tw_ready;
-
-  // A tag write goes to slice (tx + 2 * slot) mod 4, a sector-pair write to
-  // the slice in its address.
-  assign slice = tw_addr[23] ? {tw_addr[1] ^ tw_addr[20], tw_addr[0]} : tw_addr[21:20];
 
   // The port register loads every cycle and is read only in the cycle
   // after a transfer. A clock gate here would take its enable straight
   // from the port, too late for the gate's setup.
   always @(posedge clk) begin
     port_command <= {tw_addr, tw_data};
-    port_slice <= 4'b0001 << slice;
   end
 
   always @(posedge clk) begin
@@ -48,6 +46,12 @@ module fhs_write_port (
     else
       port_valid <= accept;
   end
+
+  // A tag write goes to slice (tx + 2 * slot) mod 4, a sector-pair write to
+  // the slice in its address.
+  assign port_addr = port_command[279:256];
+  assign slice = port_addr[23] ? {port_addr[1] ^ port_addr[20], port_addr[0]} : port_addr[21:20];
+  assign port_slice = 4'b0001 << slice;
 
   // SLICE QUEUES
 
