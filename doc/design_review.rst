@@ -6,6 +6,17 @@ it. Each row gives the case that fails, its severity, the fix now in the plan
 and the specification, and the test or run that shows the fix. Rows S1 to S4
 come from a second reading of the fixed plan.
 
+Rows R13 to R16 come from the first layouts, whose slice did far less than
+the requirements ask. Its tag held a raw or delta format bit in place of the
+sector count, its delta format was fixed at 2:1 with 3-bit deltas, and LANES
+24 had been made an elaboration error without being listed as a miss. The
+RTL freeze was lifted for this finding alone, and the plan now defines a
+variable-rate tile format. The change was read again by a reviewer who had
+no part in it and who got only the requirements and the changed
+specification, since the specification fixes the write ordering by a delay
+inside the slice rather than by a hold at the hub. Its result is in the rows
+after R16.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -178,3 +189,71 @@ come from a second reading of the fixed plan.
      - The top's IR configuration gives each partition its power: its SRAMs
        plus its logic from the workload run.
      - IR sign-off at the top
+   * - R13
+     - The tag holds the pointer and a format bit, not the count, so only
+       tiles of 8 and 16 sectors exist. A row with any channel step over 3
+       is stored raw, and the slice synthesizes to 6,540 cells against the
+       55,000 planned.
+     - high
+     - Tiles of 4, 8, 12 or 16 sectors at 4-sector alignment, rows at a
+       stride of count x 16 bits, a base pixel and seven deltas a channel at
+       widths for the whole tile that the tag gives.
+     - bench runs ``formats`` (every count at every starting row),
+       ``straddles`` (all 16 pairs of counts) and ``widths`` (0 and 8 on each
+       channel, sums at each count's limit); synthesis of every level
+   * - R14
+     - The tag fields in plain form need 1 + 10 + 8 + 2 + 4 x 4 = 37 bits
+       against 34.
+     - medium
+     - Width codes of 3 bits (0 to 6, or 8), 33 bits in all. A tag whose
+       width sum breaks the fit rule is written absent.
+     - bench run ``fit_rule``
+   * - R15
+     - The earlier argument against LANES 24 rested on the banks, but at
+       5.33 cycles a pair a slice needs only 384 bits a cycle on average.
+       The binding limit is the 512-bit slice return: a two-column block
+       needs 4,096 bits a path, 8 cycles whatever LANES is. The exclusion
+       was also not listed as a miss.
+     - medium
+     - LANES 24 stays an elaboration error, derived from the return width in
+       the plan, whose reason is in the name of the missing module. It is
+       listed as an open item in the README.
+     - elaboration at 24 fails; bench at 8 and 16 lanes
+   * - R16
+     - A replacement is safe only while a sector write reaches the banks no
+       sooner after the tag stage than a beat's bank read. If sector writes
+       went to the banks in the cycle the slice takes them, a clear taken
+       one cycle and a sector write taken two cycles after a beat would both
+       pass the beat, which would return the new tile decoded with the old
+       widths and no miss.
+     - high
+     - A sector write reaches the banks exactly two cycles after the tag
+       stage, the same gap as a beat's, so the hub needs no hold after a
+       clear.
+     - slice pipeline model (passes at the gap of 2, fails at 0 with this
+       case); bench run ``race``
+   * - R17
+     - The LANES derivation took the 8-cycle floor from each slice's 512-bit
+       return. Two slices serve a path's two tile columns, so that figure
+       gives 4 cycles. The floor is each path's one 512-bit return a cycle
+       through the crossbar.
+     - low
+     - The plan derives the floor from the per-path return.
+     - plan, LANES paragraph; bench workload at 16 and 8 lanes
+   * - R18
+     - The plan's hazard example put the unsafe sector write at the tag
+       stage, where it meets the beat's bank read in the same cycle rather
+       than passing it. A test built from that sentence would look for the
+       wrong race.
+     - low
+     - The example names a write that reaches the banks in the cycle the
+       slice takes it, the case the pipeline model fails at a delay of 0.
+     - slice pipeline model, faulty delay 0; bench run ``race``
+   * - R19
+     - The interface used "beat" both for a slice read of one tile column
+       and for a pixel-port transfer of two columns, so the ordering rule
+       could be read as one ordering point a port beat.
+     - low
+     - The ordering section defines a beat as one slice read, whose two
+       columns may see different write states.
+     - bench run ``race``, which checks each row on its own

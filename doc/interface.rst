@@ -319,8 +319,11 @@ never data.
 Beats and tile writes on one tile
 ---------------------------------
 
-A beat and a tile write that meet on one tile are ordered by the slice: a
-beat sees every command the slice took before it and none after. Which of the
+In this section a beat is one slice read, ``LANES/8`` rows of one tile
+column. The two tile columns of one pixel beat are read separately and may
+see different write states. A beat and a tile write that meet on one tile
+are ordered by the slice: a beat sees every command the slice took before it
+and none after. Which of the
 two the slice takes first is not specified, so the writer must not change a
 tile while beats may read it, except by the replacement order above. Each
 row of a beat reads one tile under the tag entry that its lookup found.

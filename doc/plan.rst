@@ -41,13 +41,14 @@ Names
 
 LANES is built at 16 and also builds and passes the testbench at 8. The
 requirements accept 8 to 24, but no value above 16 can raise the rate. Each
-slice returns 512 bits a cycle, 16 pixels, and a block that spans two tile
-columns needs 16 row segments of 256 bits on each path, 4,096 bits, so a pair
-takes at least 8 cycles of the return whatever LANES is. A 24-lane beat would
-also be three rows, 768 bits, which the 512-bit return cannot carry. LANES 24
-therefore stops elaboration with that reason in the name of the missing
-module, and it stands as an open item against the requirements. 16 is the
-largest value that meets the rate in proportion, so it is the one built.
+path takes one slice return of 512 bits a cycle through the crossbar, and a
+block that spans two tile columns needs 16 row pieces of 256 bits on each
+path, 4,096 bits, so a pair takes at least 8 cycles however wide the beats
+are. A 24-lane beat would also be three rows, 768 bits, which the 512-bit
+return cannot carry. LANES 24 therefore stops elaboration with that reason
+in the name of the missing module, and it stands as an open item against
+the requirements. 16 is the largest value that meets the rate in proportion,
+so it is the one built.
 
 Slices, frames and tiles
 ------------------------
@@ -256,10 +257,12 @@ through two registers behind the input register and writes the banks in
 cycle 4, the same cycle a beat taken with it would read them, and a tag
 write acts in cycle 2 like a beat's tag read. Beats and commands therefore
 act in the order the slice takes them, and a clear, the sector writes behind
-it and the new tag need no hold at the hub. A sector write that went
-straight to the banks would be the hazard: a clear and a sector write one
-and two cycles after a beat's tag read would both pass that beat, which
-would then decode the new sectors with the old widths and no miss. The
+it and the new tag need no hold at the hub. A sector write that went to the
+banks from the input register, in the cycle the slice takes it, would be
+the hazard: a clear taken one cycle and a sector write taken two cycles
+after a beat would both pass that beat, which would then decode the new
+sectors with the old widths and no miss. A write at the tag stage would
+meet the beat's bank read in the same cycle of the single-port banks. The
 pipeline model in the protocol models covers this order.
 
 Clocks and resets
