@@ -55,14 +55,16 @@
     "plusargs": [
       "+test=workload",
       "+test=conflicts",
-      "+test=random",
+      "+test=vectors",
       "+test=backpressure",
       "+test=writes",
       "+test=cache",
       "+test=advance",
-      "+test=bursts",
       "+test=core_reset",
-      "+test=reg_reset"
+      "+test=reg_reset",
+      "+test=formats",
+      "+test=widths",
+      "+test=race"
     ],
     "instance": "dut.u_gather"
   },

@@ -68,15 +68,16 @@
     "plusargs": [
       "+test=workload",
       "+test=conflicts",
-      "+test=random",
-      "+test=random +seed=2",
+      "+test=vectors",
       "+test=backpressure",
       "+test=writes",
       "+test=cache",
       "+test=advance",
-      "+test=bursts",
       "+test=core_reset",
-      "+test=reg_reset"
+      "+test=reg_reset",
+      "+test=formats",
+      "+test=widths",
+      "+test=race"
     ]
   },
   "spec": "doc/interface.rst",

@@ -198,8 +198,8 @@ after R16.
      - Tiles of 4, 8, 12 or 16 sectors at 4-sector alignment, rows at a
        stride of count x 16 bits, a base pixel and seven deltas a channel at
        widths for the whole tile that the tag gives.
-     - bench runs ``formats`` (every count at every starting row),
-       ``straddles`` (all 16 pairs of counts) and ``widths`` (0 and 8 on each
+     - bench runs ``formats`` (every count at every starting row, all 16
+       pairs of counts across a straddle) and ``widths`` (0 and 8 on each
        channel, sums at each count's limit); synthesis of every level
    * - R14
      - The tag fields in plain form need 1 + 10 + 8 + 2 + 4 x 4 = 37 bits
@@ -207,7 +207,7 @@ after R16.
      - medium
      - Width codes of 3 bits (0 to 6, or 8), 33 bits in all. A tag whose
        width sum breaks the fit rule is written absent.
-     - bench run ``fit_rule``
+     - bench run ``widths``, a tag one above each count's limit
    * - R15
      - The earlier argument against LANES 24 rested on the banks, but at
        5.33 cycles a pair a slice needs only 384 bits a cycle on average.

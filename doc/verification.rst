@@ -4,8 +4,25 @@ Verification
 The top-level bench (``tb/fhs_tb.sv``) is written from the interface
 specification and checks every pixel beat, register read and handshake rule
 against the reference model (``tb/fhs_model.sv``). The partitions are tested
-where they stand, by the same bench. Its eleven runs take about 1.4 s in the
-two-state simulator and also pass in the four-state one.
+where they stand, by the same bench.
+
+The model's stimulus writes tiles as a writer would. It draws pixels whose
+deltas need given widths, stores them at the smallest count that holds those
+widths unless a run forces a wider width or a larger count, and fills the
+ignored bits of each row at random. Sectors are taken from each slice's pool
+in turn, modulo 1,024, and every tile that holds sectors about to be reused is
+cleared first. The model then decodes each row from the sectors under the
+tag entry that a beat finds, so an expected pixel never comes from the
+encoder. A tag over the fit rule is written absent.
+
+Runs
+----
+
+Sign-off accepts twelve runs at most. The tile format therefore takes three
+runs: ``formats`` also covers the straddles between counts, and ``widths``
+also covers the fit rule, and random vectors and bursts share ``vectors``,
+with one seed. Each run takes under 1.5 s in
+the two-state simulator, and all twelve also pass in the four-state one.
 
 .. list-table::
    :header-rows: 1
@@ -14,25 +31,27 @@ two-state simulator and also pass in the four-state one.
      - what it covers
    * - ``workload``
      - sustained pairs with vectors offered faster than the pair rate, in
-       batch order and alternating, the (0,0)/(-5,0) row pattern; prints
-       cycles a pair, lanes and the largest latency, and fails above 8 cycles
-       a pair or 20 cycles of latency
+       batch order and alternating, the (0,0)/(-5,0) row pattern, over tiles
+       of mixed counts (mostly 8 and 12 sectors); prints cycles a pair, lanes
+       and the largest latency, and fails above 8 cycles a pair or 20 cycles
+       of latency
    * - ``conflicts``
      - both references on one slice; A0 gives the slice to the forward one
-   * - ``random``, ``random +seed=2``
-     - random vectors and frame sizes, clamping and ``CLAMPS``
+   * - ``vectors``
+     - batches of 1 to 256 in random bursts of forward and backward vectors,
+       forward vectors alone within 3 cycles each, random vectors and frame
+       sizes, clamping and ``CLAMPS``
    * - ``backpressure``
      - random stalls on both pixel ports; ``CONFLICTS`` stays 0 for pairs in
        different slices while one port stops
    * - ``writes``
      - tile writes under full read load against the minimum write rate
    * - ``cache``
-     - more tiles than the pool holds, misses, replacement, ``STATUS.miss``
+     - every pool filled with mixed counts and taken round past its end,
+       misses on aliases and evicted tiles, replacements in order while pairs
+       read the same tiles, ``STATUS.miss``
    * - ``advance``
      - a frame advance by ``CONTROL.older_slot``
-   * - ``bursts``
-     - forward bursts interleaved with backward vectors, and forward vectors
-       alone taken within 3 cycles each
    * - ``core_reset``
      - core resets of 3, 4 and 10 cycles in mid-traffic and in each handshake
        phase, an access on every port in the first cycle after, tiles never
@@ -40,10 +59,82 @@ two-state simulator and also pass in the four-state one.
    * - ``reg_reset``
      - register-port resets in each handshake phase, an access in the first
        cycle after
+   * - ``formats``
+     - every count at every starting row of a beat (blocks at every row
+       offset), all 16 straddles of an upper and a lower count, tiles across
+       the end of the pool, on both paths and both slots
+   * - ``widths``
+     - width 0 and width 8 on each channel alone, width sums at the limit of
+       each count (4, 13, 22, 32), tiles stored wider or in more sectors than
+       they need; tags one above the limit of their count over present tiles,
+       which must then miss and set ``STATUS.miss``, and the same entries
+       written legally again
+   * - ``race``
+     - a clear, sector writes and a new tag offered in consecutive cycles
+       while beats stream over one tile, at eight phases, with counts that
+       change from tile to tile, and sector writes to the present tile outside
+       the replacement order
 
-``tb/fhs_xcheck_tb.sv`` is the short four-state check that no control output
-of ``fhs_top`` is unknown after reset. ``make model`` runs the two protocol
-models (``doc/protocol_models.rst``).
+The ``formats`` run checks its own coverage. It fails unless beats started
+at every row of every count and, at 16 lanes, ran from every count into every
+count below.
+
+While tile writes race the beats (``cache`` and ``race``), the bench keeps
+every state that the store passes through: one a command in ``race``, and
+before, after the clears and after everything in ``cache``, where every
+replacement keeps the order. The rows of one tile in one slice read must
+match one of these states, and a tile never shows an earlier state than it
+showed before on the same port. A row that matches only absent states must
+set ``STATUS.miss``. The two tile columns of a port beat are judged apart, as
+the specification allows.
+
+LANES
+-----
+
+``fhs_tb`` passes its ``LANES`` parameter to ``fhs_top``. ``make
+sim-bench-lanes8`` builds the bench at 8 lanes in its own folder and runs
+``workload``, ``formats``, ``widths``, ``race`` and ``cache``. ``make
+sim-lanes24-fails`` elaborates the bench at 16 lanes, which must succeed, and
+at 24, which must stop with an error at the LANES check. CI runs both ahead of
+the sign-off groups, as own checks held to ``signoff/pending`` under the keys
+``bench-lanes8`` and ``lanes24-fails``.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - the twelve runs, two states, 16 lanes
+     - pass
+     - ``workload``: 8.000 cycles a pair, 19 cycles of latency; ``writes``:
+       8.000 and 2.000 cycles a write; ``cache``: pools of 98 to 105 tiles;
+       ``race``: 51 rows absent or part written, 30 clears followed at once
+       by a sector write
+   * - the twelve runs, four states
+     - pass
+     - ``workload``: 8.000 cycles a pair, 16 cycles of latency
+   * - the bench in sign-off
+     - pass
+     - 16 of 16 items
+   * - ``sim-bench-lanes8``
+     - fails
+     - the five runs fail at beat 1 of their first pair: each beat carries
+       block row ``2k`` in place of row ``k``, because the slices and gather
+       keep their own LANES of 16
+   * - ``sim-lanes24-fails``
+     - pass
+     - the error names ``fhs_unsupported_lanes``; the same target with 16 in
+       place of 24 fails, as it must
+
+We also ran the bench against two slices that must fail it. The slice from
+before the tile-format change fails all twelve runs at the first beat. A
+slice whose sector writes reach the banks in the cycle the slice takes them
+fails ``race``, ``cache`` and ``writes``, at a beat that read banks in the
+cycle of a write.
 
 Coverage and mutants
 --------------------

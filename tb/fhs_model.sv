@@ -2,11 +2,13 @@ package fhs_model_pkg;
 
   localparam int SECTORS = 1024;
   localparam int TAGS = 256;
+  localparam int VERSIONS = 12;            // states of the store while a race runs
 
   // One reference block as it leaves a pixel port
   typedef struct packed {
     bit [63:0][31:0] pixel;
     bit [63:0]       known;
+    bit [63:0]       absent;
     bit              miss;
     bit              clamped;
     int              x;
@@ -76,6 +78,64 @@ package fhs_model_pkg;
       return (slot << 7) | (((ty >> 1) & 7) << 4) | ((tx >> 2) & 15);
     endfunction
 
+    // TAG FIELDS
+    static function int width_of(bit [2:0] code);
+      return (code == 3'd7) ? 8 : int'(code);
+    endfunction
+
+    static function int width_sum(bit [11:0] codes);
+      int sum;
+      sum = 0;
+      for (int c = 0; c < 4; c++)
+        sum += width_of(codes[3 * c +: 3]);
+      return sum;
+    endfunction
+
+    // Largest width sum whose rows fit a tile of count sectors
+    static function int width_limit(int count);
+      return (16 * count - 32) / 7;
+    endfunction
+
+    // Smallest count that holds rows of the given width sum
+    static function int smallest_count(int sum);
+      for (int count = 4; count <= 16; count += 4)
+        if (32 + 7 * sum <= 16 * count)
+          return count;
+      return 0;
+    endfunction
+
+    static function int entry_count(bit [33:0] entry);
+      return 4 * (int'(entry[2:1]) + 1);
+    endfunction
+
+    static function int entry_first(bit [33:0] entry);
+      return 4 * int'(entry[10:3]);
+    endfunction
+
+    // Entry that a tag write leaves; a tag that breaks the fit rule is written absent
+    static function bit [33:0] tag_entry(bit [23:0] address, bit [255:0] data);
+      bit [33:0] entry;
+      bit [9:0] tx;
+      bit [9:0] ty;
+      tx = address[9:0];
+      ty = address[19:10];
+      entry = '0;
+      if (data[0] && width_sum(data[22:11]) <= width_limit(4 * (int'(data[2:1]) + 1))) begin
+        entry[22:0] = data[22:0];
+        entry[26:23] = tx[9:6];
+        entry[32:27] = ty[9:4];
+      end
+      return entry;
+    endfunction
+
+    static function bit entry_holds(bit [33:0] entry, int tx, int ty);
+      bit [9:0] x;
+      bit [9:0] y;
+      x = tx;
+      y = ty;
+      return entry[0] && entry[26:23] == x[9:6] && entry[32:27] == y[9:4];
+    endfunction
+
     // TILE-WRITE COMMANDS
     function void tile_write(bit [23:0] address, bit [255:0] data);
       if (address[23] == 1'b0) begin
@@ -91,69 +151,70 @@ package fhs_model_pkg;
         int slot;
         int ty;
         int tx;
-        int slice;
-        bit [33:0] entry;
         slot = address[20];
         ty = address[19:10];
         tx = address[9:0];
-        slice = slice_of(slot, tx);
-        entry = '0;
-        if (data[0]) begin
-          entry[0] = 1'b1;
-          entry[1] = data[1];
-          entry[11:2] = data[11:2];
-          entry[15:12] = tx[9:6];
-          entry[21:16] = ty[9:4];
-        end
-        tag[slice][ty & 1][tag_index(slot, tx, ty)] = entry;
+        tag[slice_of(slot, tx)][ty & 1][tag_index(slot, tx, ty)] = tag_entry(address, data);
       end
     endfunction
 
-    // One pixel of a slot at pixel coordinates
-    function void read_pixel(int slot, int px, int py, output bit [31:0] value, output bit known, output bit miss);
-      int tx;
-      int ty;
-      int row;
-      int column;
+    function bit [33:0] entry_of(int slot, int tx, int ty);
+      return tag[slice_of(slot, tx)][ty & 1][tag_index(slot, tx, ty)];
+    endfunction
+
+    // ROW DECODE
+    // Pixels of one row from its bits and the four width codes
+    static function bit [7:0][31:0] decode_row(bit [255:0] bits, bit [11:0] codes);
+      bit [7:0][31:0] pixels;
+      int start;
+      pixels[0] = bits[31:0];
+      for (int j = 1; j < 8; j++)
+        pixels[j] = bits[31:0];
+      start = 32;
+      for (int c = 0; c < 4; c++) begin
+        int w;
+        w = width_of(codes[3 * c +: 3]);
+        for (int j = 1; j < 8; j++) begin
+          bit [7:0] delta;
+          delta = '0;
+          for (int b = 0; b < 8; b++)
+            delta[b] = (b < w) ? bits[start + (j - 1) * w + b] : ((w > 0) ? bits[start + (j - 1) * w + w - 1] : 1'b0);
+          pixels[j][8 * c +: 8] = bits[8 * c +: 8] + delta;
+        end
+        start += 7 * w;
+      end
+      return pixels;
+    endfunction
+
+    // One row of a tile as the store returns it
+    function void read_row(int slot, int tx, int ty, int row, output bit [7:0][31:0] pixels, output bit known, output bit absent);
       int slice;
-      int index;
+      int count;
+      int offset;
+      int used;
       bit [33:0] entry;
-      tx = px >> 3;
-      ty = py >> 3;
-      row = py & 7;
-      column = px & 7;
+      bit [383:0] window;
       slice = slice_of(slot, tx);
-      entry = tag[slice][ty & 1][tag_index(slot, tx, ty)];
-      value = '0;
+      entry = entry_of(slot, tx, ty);
+      pixels = '0;
       known = 1'b1;
-      miss = 1'b0;
-      if (!entry[0] || entry[15:12] != tx[9:6] || entry[21:16] != ty[9:4]) begin
-        miss = 1'b1;
+      absent = 1'b0;
+      if (!entry_holds(entry, tx, ty)) begin
+        absent = 1'b1;
         return;
       end
-      if (entry[1] == 1'b0) begin
-        int base;
-        int index_raw;
-        base = int'(entry[11:2]) & ~15;
-        index_raw = base + 2 * row + column / 4;
-        value = sector[slice][index_raw][32 * (column % 4) +: 32];
-        known = sector_known[slice][index_raw];
-      end else begin
-        int base;
-        int index_delta;
-        bit [127:0] word;
-        base = int'(entry[11:2]) & ~7;
-        index_delta = base + row;
-        word = sector[slice][index_delta];
-        for (int channel = 0; channel < 4; channel++) begin
-          bit [2:0] delta;
-          bit [7:0] step;
-          delta = word[32 + 12 * column + 3 * channel +: 3];
-          step = {{5{delta[2]}}, delta};
-          value[8 * channel +: 8] = word[8 * channel +: 8] + step;
-        end
-        known = sector_known[slice][index_delta];
+      count = entry_count(entry);
+      offset = 16 * count * row;
+      used = 32 + 7 * width_sum(entry[22:11]);
+      // a row lies in at most three sectors, numbered modulo the pool
+      for (int k = 0; k < 3; k++) begin
+        int index;
+        index = (entry_first(entry) + offset / 128 + k) % SECTORS;
+        window[128 * k +: 128] = sector[slice][index];
+        if (128 * k < offset % 128 + used)
+          known = known & sector_known[slice][index];
       end
+      pixels = decode_row(256'(window >> (offset % 128)), entry[22:11]);
     endfunction
 
     static function int clamp(int value, int low, int high);
@@ -164,67 +225,103 @@ package fhs_model_pkg;
       return value;
     endfunction
 
-    // Reference block of one vector in one slot
-    function block_t reference(bit [63:0] vector, int slot);
-      block_t block;
+    function void place(bit [63:0] vector, output int x, output int y, output bit clamped);
       int bx;
       int by;
       int dx;
       int dy;
-      int x;
-      int y;
       bx = vector[51:42];
       by = vector[41:32];
       dx = int'($signed(vector[15:0]));
       dy = int'($signed(vector[31:16]));
       x = clamp(8 * bx + dx, 0, 8 * width - 8);
       y = clamp(8 * by + dy, 0, 8 * height - 8);
-      block.clamped = (x != 8 * bx + dx) || (y != 8 * by + dy);
+      clamped = (x != 8 * bx + dx) || (y != 8 * by + dy);
+    endfunction
+
+    // Slices that the reference of a vector reads
+    function bit [3:0] slices_of(bit [63:0] vector, int slot);
+      int x;
+      int y;
+      bit clamped;
+      bit [3:0] slices;
+      place(vector, x, y, clamped);
+      slices = '0;
+      slices[slice_of(slot, x >> 3)] = 1'b1;
+      slices[slice_of(slot, (x + 7) >> 3)] = 1'b1;
+      return slices;
+    endfunction
+
+    // Reference block of one vector in one slot
+    function block_t reference(bit [63:0] vector, int slot);
+      block_t block;
+      int x;
+      int y;
+      bit clamped;
+      place(vector, x, y, clamped);
+      block.clamped = clamped;
       block.x = x;
       block.y = y;
       block.slot = slot;
-      block.miss = 1'b0;
-      block.slices = '0;
+      block.slices = slices_of(vector, slot);
       block.pixel = '0;
       block.known = '0;
+      block.absent = '0;
       for (int r = 0; r < 8; r++) begin
-        for (int c = 0; c < 8; c++) begin
-          bit [31:0] value;
+        for (int t = x >> 3; t <= (x + 7) >> 3; t++) begin
+          bit [7:0][31:0] pixels;
           bit known;
-          bit miss;
-          read_pixel(slot, x + c, y + r, value, known, miss);
-          block.pixel[8 * r + c] = value;
-          block.known[8 * r + c] = known;
-          block.miss = block.miss | miss;
-          block.slices[slice_of(slot, (x + c) >> 3)] = 1'b1;
+          bit absent;
+          read_row(slot, t, (y + r) >> 3, (y + r) & 7, pixels, known, absent);
+          for (int c = 0; c < 8; c++) begin
+            if (((x + c) >> 3) == t) begin
+              block.pixel[8 * r + c] = pixels[(x + c) & 7];
+              block.known[8 * r + c] = known;
+              block.absent[8 * r + c] = absent;
+            end
+          end
         end
       end
+      block.miss = |block.absent;
       return block;
     endfunction
 
-    // Whether a beat matches, tile by tile, one of three versions of its block
-    // (a tile being replaced: old, absent, new); the versions share x and y
-    static function bit beat_in_versions(block_t version [3], int lanes, int k, bit [511:0] data);
-      bit [2:0] fits [4];
-      int rows;
-      for (int g = 0; g < 4; g++)
-        fits[g] = 3'b111;
-      rows = lanes / 8;
+    // Tile of a block that pixel i of beat k lies in: 0 upper left, 1 lower left, 2 upper right, 3 lower right
+    static function int beat_tile(block_t block, int lanes, int k, int i);
+      int r;
+      int c;
+      r = (lanes / 8) * k + i / 8;
+      c = i % 8;
+      return 2 * (((block.x + c) >> 3) - (block.x >> 3)) + (((block.y + r) >> 3) - (block.y >> 3));
+    endfunction
+
+    // For each tile of beat k, the versions of the block (states of the store
+    // while tiles are written) that its pixels match, and those in which it is absent
+    static function void beat_versions(block_t version [VERSIONS], int versions, int lanes, int k, bit [511:0] data,
+                                       output bit [VERSIONS-1:0] fits [4], output bit [VERSIONS-1:0] absent [4],
+                                       output bit [3:0] used);
+      used = '0;
+      for (int g = 0; g < 4; g++) begin
+        fits[g] = '0;
+        absent[g] = '0;
+        for (int v = 0; v < versions; v++)
+          fits[g][v] = 1'b1;
+      end
       for (int i = 0; i < lanes; i++) begin
         int r;
         int c;
         int g;
-        r = rows * k + i / 8;
+        r = (lanes / 8) * k + i / 8;
         c = i % 8;
-        g = 2 * (((version[0].x + c) >> 3) - (version[0].x >> 3)) + (((version[0].y + r) >> 3) - (version[0].y >> 3));
-        for (int v = 0; v < 3; v++)
+        g = beat_tile(version[0], lanes, k, i);
+        used[g] = 1'b1;
+        for (int v = 0; v < versions; v++) begin
           if (version[v].known[8 * r + c] && data[32 * i +: 32] != version[v].pixel[8 * r + c])
             fits[g][v] = 1'b0;
+          if (version[v].absent[8 * r + c])
+            absent[g][v] = 1'b1;
+        end
       end
-      for (int g = 0; g < 4; g++)
-        if (fits[g] == 3'b000)
-          return 1'b0;
-      return 1'b1;
     endfunction
 
     // Beat k of a block as the port carries it
@@ -263,11 +360,12 @@ package fhs_model_pkg;
   } pairvec_t;
 
   typedef struct packed {
-    int slot;
-    int tx;
-    int ty;
-    int pointer;
-    bit format;
+    int        slot;
+    int        tx;
+    int        ty;
+    int        pointer;                    // first sector
+    int        count;                      // sectors
+    bit [11:0] codes;                      // width codes, R in 2:0
   } tile_t;
 
   // Builds tile writes and vector streams for the bench
@@ -279,12 +377,22 @@ package fhs_model_pkg;
     pairvec_t batch_pairs [$];
     int batch_sizes [$];
     int alloc_next [4];
+    bit [33:0] plan [4][2][TAGS];          // tags as the queued writes leave them
     tile_t written [$];
     tile_t tiles [$];
+    int mix [4];                           // percent of tiles of 4, 8, 12 and 16 sectors
+    int evictions;
+    int wraps;                             // tiles across the pool's end
+    int written_counts [4];                // tiles written, by count code
 
     function new(fhs_model store);
       model = store;
       alloc_next = '{0, 0, 0, 0};
+      mix = '{10, 40, 35, 15};
+      evictions = 0;
+      wraps = 0;
+      written_counts = '{0, 0, 0, 0};
+      forget_plan();
     endfunction
 
     // RANDOM HELPERS
@@ -303,7 +411,19 @@ package fhs_model_pkg;
       return value;
     endfunction
 
-    // TILES
+    // TAG PLAN
+    function void forget_plan();
+      for (int s = 0; s < 4; s++)
+        for (int a = 0; a < 2; a++)
+          for (int i = 0; i < TAGS; i++)
+            plan[s][a][i] = '0;
+    endfunction
+
+    function void restart_pool();
+      alloc_next = '{0, 0, 0, 0};
+    endfunction
+
+    // COMMANDS
     function void queue_sector_pair(int slice, int pair, bit [255:0] data);
       write_t w;
       w.address = {1'b0, 1'($urandom), 2'(slice), 11'($urandom), 9'(pair)};
@@ -311,70 +431,207 @@ package fhs_model_pkg;
       writes.push_back(w);
     endfunction
 
-    function void queue_tag(int slot, int tx, int ty, bit present, bit format, int pointer);
+    // Tag write with the fields as given, whether or not they keep the fit rule
+    function void queue_tag(int slot, int tx, int ty, bit present, int count, bit [11:0] codes, int pointer);
       write_t w;
-      bit [9:0] stored;
-      stored = 10'(pointer);
-      if (format)
-        stored[2:0] = 3'($urandom);
-      else
-        stored[3:0] = 4'($urandom);
       w.address = {1'b1, 2'($urandom), 1'(slot), 10'(ty), 10'(tx)};
       w.data = random256();
-      w.data[11:0] = {stored, format, present};
+      w.data[22:0] = {codes, 8'(pointer / 4), 2'(count / 4 - 1), present};
+      plan[fhs_model::slice_of(slot, tx)][ty & 1][fhs_model::tag_index(slot, tx, ty)] = fhs_model::tag_entry(w.address, w.data);
       writes.push_back(w);
     endfunction
 
-    function int alloc_tile(int slice, bit format);
-      int size;
+    function void queue_clear(int slot, int tx, int ty);
+      queue_tag(slot, tx, ty, 1'b0, 4 * pick(1, 4), 12'($urandom), 4 * pick(0, 255));
+    endfunction
+
+    // WIDTHS AND PIXELS
+    // Width codes whose sum needs exactly count sectors
+    function bit [11:0] codes_for(int count);
+      int low;
+      int high;
+      int target;
+      int sum;
+      int w [4];
+      bit [11:0] codes;
+      low = (count == 4) ? 0 : fhs_model::width_limit(count - 4) + 1;
+      high = fhs_model::width_limit(count);
+      target = pick(low, high);
+      w = '{0, 0, 0, 0};
+      sum = 0;
+      while (sum < target) begin
+        int options [$];
+        int c;
+        for (int k = 0; k < 4; k++)
+          if ((w[k] < 6 && target - sum >= 1) || (w[k] == 6 && target - sum >= 2))
+            options.push_back(k);
+        if (options.size() == 0)
+          break;
+        c = options[pick(0, options.size() - 1)];
+        sum += (w[c] == 6) ? 2 : 1;
+        w[c] = (w[c] == 6) ? 8 : w[c] + 1;
+      end
+      for (int c = 0; c < 4; c++)
+        codes[3 * c +: 3] = (w[c] == 8) ? 3'd7 : 3'(w[c]);
+      return codes;
+    endfunction
+
+    function int mixed_count();
+      int roll;
+      roll = pick(0, 99);
+      for (int k = 0; k < 4; k++) begin
+        if (roll < mix[k])
+          return 4 * (k + 1);
+        roll -= mix[k];
+      end
+      return 16;
+    endfunction
+
+    // Pixels whose deltas from each row's base need exactly the widths of codes
+    function void tile_pixels(bit [11:0] codes, output bit [63:0][31:0] pixels);
+      for (int r = 0; r < 8; r++) begin
+        bit [31:0] base;
+        base = $urandom;
+        pixels[8 * r] = base;
+        for (int j = 1; j < 8; j++) begin
+          for (int c = 0; c < 4; c++) begin
+            int w;
+            int delta;
+            w = fhs_model::width_of(codes[3 * c +: 3]);
+            delta = (w == 0) ? 0 : pick(-(1 << (w - 1)), (1 << (w - 1)) - 1);
+            pixels[8 * r + j][8 * c +: 8] = base[8 * c +: 8] + 8'(delta);
+          end
+        end
+      end
+      // one delta a channel at the most negative value of its width
+      for (int c = 0; c < 4; c++) begin
+        int w;
+        int r;
+        w = fhs_model::width_of(codes[3 * c +: 3]);
+        r = pick(0, 7);
+        if (w > 0)
+          pixels[8 * r + pick(1, 7)][8 * c +: 8] = pixels[8 * r][8 * c +: 8] - 8'(1 << (w - 1));
+      end
+    endfunction
+
+    // Row bits: base, then seven deltas of R, G, B and A; the rest of the stride random
+    function bit [255:0] encode_row(bit [7:0][31:0] pixels, bit [11:0] codes);
+      bit [255:0] bits;
+      int start;
+      bits = random256();
+      bits[31:0] = pixels[0];
+      start = 32;
+      for (int c = 0; c < 4; c++) begin
+        int w;
+        w = fhs_model::width_of(codes[3 * c +: 3]);
+        for (int j = 1; j < 8; j++) begin
+          bit [7:0] delta;
+          delta = pixels[j][8 * c +: 8] - pixels[0][8 * c +: 8];
+          for (int b = 0; b < w; b++)
+            bits[start + (j - 1) * w + b] = delta[b];
+        end
+        start += 7 * w;
+      end
+      if (fhs_model::decode_row(bits, codes) != pixels)
+        $fatal(1, "bench error: a row does not fit the widths %h", codes);
+      return bits;
+    endfunction
+
+    // Sector pairs and tag of one tile; the pointer is a multiple of 4 sectors
+    function void queue_tile(int slot, int tx, int ty, int count, bit [11:0] codes, int pointer, bit [63:0][31:0] pixels);
+      bit [4095:0] bits;
+      int slice;
+      slice = fhs_model::slice_of(slot, tx);
+      bits = '0;
+      for (int r = 0; r < 8; r++) begin
+        bit [255:0] row;
+        row = encode_row(pixels[8 * r +: 8], codes);
+        for (int i = 0; i < 16 * count; i++)
+          bits[16 * count * r + i] = row[i];
+      end
+      for (int i = 0; i < count / 2; i++)
+        queue_sector_pair(slice, ((pointer + 2 * i) % SECTORS) / 2, bits[256 * i +: 256]);
+      queue_tag(slot, tx, ty, 1'b1, count, codes, pointer);
+    endfunction
+
+    // POOL
+    static function bit overlaps(int first_a, int length_a, int first_b, int length_b);
+      return ((first_b - first_a + SECTORS) % SECTORS) < length_a || ((first_a - first_b + SECTORS) % SECTORS) < length_b;
+    endfunction
+
+    // Next sectors of a slice's pool, taken in turn; tiles that hold them are cleared first
+    function int alloc_tile(int slice, int count);
       int pointer;
-      size = format ? 8 : 16;
-      pointer = (alloc_next[slice] + size - 1) / size * size;
-      if (pointer + size > 1024)
-        return -1;
-      alloc_next[slice] = pointer + size;
+      pointer = alloc_next[slice];
+      for (int a = 0; a < 2; a++) begin
+        for (int i = 0; i < TAGS; i++) begin
+          bit [33:0] entry;
+          entry = plan[slice][a][i];
+          if (entry[0] && overlaps(fhs_model::entry_first(entry), fhs_model::entry_count(entry), pointer, count)) begin
+            int slot;
+            int tx;
+            int ty;
+            slot = i >> 7;
+            tx = (int'(entry[26:23]) << 6) | ((i & 15) << 2) | ((slice - 2 * slot + 4) % 4);
+            ty = (int'(entry[32:27]) << 4) | (((i >> 4) & 7) << 1) | a;
+            queue_clear(slot, tx, ty);
+            evictions++;
+          end
+        end
+      end
+      if (pointer + count > SECTORS)
+        wraps++;
+      alloc_next[slice] = (pointer + count) % SECTORS;
       return pointer;
     endfunction
 
-    function void queue_tile(int slot, int tx, int ty, bit format, int pointer);
-      int slice;
-      slice = fhs_model::slice_of(slot, tx);
-      for (int i = 0; i < (format ? 8 : 16); i += 2)
-        queue_sector_pair(slice, (pointer + i) / 2, random256());
-      queue_tag(slot, tx, ty, 1'b1, format, pointer);
+    // Writes one tile as a writer would: pixels that need the widths of need, stored
+    // at the widths of stored (at least need) and count sectors (0: the smallest that holds them)
+    function tile_t put_tile(int slot, int tx, int ty, bit [11:0] need, bit [11:0] stored, int count = 0);
+      tile_t t;
+      bit [63:0][31:0] pixels;
+      if (count == 0)
+        count = fhs_model::smallest_count(fhs_model::width_sum(stored));
+      t.slot = slot;
+      t.tx = tx;
+      t.ty = ty;
+      t.count = count;
+      t.codes = stored;
+      t.pointer = alloc_tile(fhs_model::slice_of(slot, tx), count);
+      tile_pixels(need, pixels);
+      queue_tile(slot, tx, ty, count, stored, t.pointer, pixels);
+      written.push_back(t);
+      written_counts[count / 4 - 1]++;
+      return t;
     endfunction
 
-    // Allocates and writes one tile, the format raw with the given chance; 0 when the pool is full
-    function bit add_tile(int slot, int tx, int ty, int raw_pct);
-      bit format;
-      int pointer;
-      int slice;
-      slice = fhs_model::slice_of(slot, tx);
-      format = !chance(raw_pct);
-      pointer = alloc_tile(slice, format);
-      if (pointer < 0 && !format) begin
-        format = 1'b1;
-        pointer = alloc_tile(slice, format);
-      end
-      if (pointer < 0)
-        return 1'b0;
-      queue_tile(slot, tx, ty, format, pointer);
-      begin
-        tile_t t;
-        t.slot = slot;
-        t.tx = tx;
-        t.ty = ty;
-        t.pointer = pointer;
-        t.format = format;
-        written.push_back(t);
-      end
-      return 1'b1;
+    // One tile of the given count (0: drawn from the mix), at widths that need it
+    function tile_t add_tile(int slot, int tx, int ty, int count = 0);
+      bit [11:0] codes;
+      if (count == 0)
+        count = mixed_count();
+      codes = codes_for(count);
+      return put_tile(slot, tx, ty, codes, codes, count);
     endfunction
 
-    function void populate(int slot, int x0, int y0, int width, int height, int raw_pct);
+    function void populate(int slot, int x0, int y0, int width, int height);
       for (int ty = y0; ty < y0 + height; ty++)
         for (int tx = x0; tx < x0 + width; tx++)
-          void'(add_tile(slot, tx, ty, raw_pct));
+          void'(add_tile(slot, tx, ty));
+    endfunction
+
+    // Tiles that the planned tags hold in a slice, and the sectors they take
+    function void pool_use(int slice, output int held, output int sectors);
+      held = 0;
+      sectors = 0;
+      for (int a = 0; a < 2; a++) begin
+        for (int i = 0; i < TAGS; i++) begin
+          if (plan[slice][a][i][0]) begin
+            held++;
+            sectors += fhs_model::entry_count(plan[slice][a][i]);
+          end
+        end
+      end
     endfunction
 
     // VECTORS
@@ -390,11 +647,7 @@ package fhs_model_pkg;
     endfunction
 
     function bit [3:0] pair_overlap(pairvec_t p);
-      block_t f;
-      block_t b;
-      f = model.reference(p.forward, model.older_slot);
-      b = model.reference(p.backward, !model.older_slot);
-      return f.slices & b.slices;
+      return model.slices_of(p.forward, model.older_slot) & model.slices_of(p.backward, !model.older_slot);
     endfunction
 
     // References in different slices, with the pattern (0,0) and (-5,0) and its mirror among them
@@ -519,7 +772,7 @@ package fhs_model_pkg;
       end
     endfunction
 
-    // Tags tiles of one slice, not read by the load, onto sectors written during the load
+    // Tags tiles of one slice, not read by the load, onto 8-sector tiles written during the load
     function void tag_written(int slice, int first_sector, int sectors, int ty0);
       int placed;
       placed = 0;
@@ -527,7 +780,7 @@ package fhs_model_pkg;
         for (int tx = 0; tx < 16 && placed < sectors; tx++) begin
           if (fhs_model::slice_of(slot, tx) == slice && tx % 4 != 0) begin
             for (int ty = ty0; ty < ty0 + 4 && placed < sectors; ty++) begin
-              queue_tag(slot, tx, ty, 1'b1, 1'b1, first_sector + placed);
+              queue_tag(slot, tx, ty, 1'b1, 8, codes_for(8), first_sector + placed);
               placed += 8;
             end
           end
@@ -535,23 +788,24 @@ package fhs_model_pkg;
       end
     endfunction
 
-    function void cache_fill();
-      alloc_next = '{0, 0, 0, 0};
+    // CACHE
+    // Tiles scattered over the frame, each on a tag entry of its own, until every
+    // slice's pool has been filled and taken round past its end
+    function void cache_fill(int count);
+      restart_pool();
       tiles.delete();
-      // tiles scattered over the frame, many sharing tag entries' low coordinates
-      for (int n = 0; n < 400; n++) begin
-        tile_t t;
-        int slice;
-        t.slot = pick(0, 1);
-        t.tx = pick(0, 160);
-        t.ty = pick(0, 60);
-        t.format = !chance(30);
-        slice = fhs_model::slice_of(t.slot, t.tx);
-        t.pointer = alloc_tile(slice, t.format);
-        if (t.pointer >= 0) begin
-          queue_tile(t.slot, t.tx, t.ty, t.format, t.pointer);
-          tiles.push_back(t);
+      for (int n = 0; n < count; n++) begin
+        int slot;
+        int tx;
+        int ty;
+        for (int attempt = 0; attempt < 20; attempt++) begin
+          slot = pick(0, 1);
+          tx = pick(0, 239);
+          ty = pick(0, 134);
+          if (!plan[fhs_model::slice_of(slot, tx)][ty & 1][fhs_model::tag_index(slot, tx, ty)][0])
+            break;
         end
+        tiles.push_back(add_tile(slot, tx, ty));
       end
     endfunction
 
@@ -567,17 +821,15 @@ package fhs_model_pkg;
     endfunction
 
     function bit is_present(tile_t t);
-      bit [33:0] entry;
-      bit [9:0] tx;
-      bit [9:0] ty;
-      tx = t.tx;
-      ty = t.ty;
-      entry = model.tag[fhs_model::slice_of(t.slot, t.tx)][t.ty & 1][fhs_model::tag_index(t.slot, t.tx, t.ty)];
-      return entry[0] && entry[15:12] == tx[9:6] && entry[21:16] == ty[9:4];
+      return fhs_model::entry_holds(model.entry_of(t.slot, t.tx, t.ty), t.tx, t.ty);
+    endfunction
+
+    function bit is_planned(tile_t t);
+      return fhs_model::entry_holds(plan[fhs_model::slice_of(t.slot, t.tx)][t.ty & 1][fhs_model::tag_index(t.slot, t.tx, t.ty)], t.tx, t.ty);
     endfunction
 
     // Tag entry of a tile, over all slices and both arrays
-    function int entry_of(tile_t t);
+    function int entry_number(tile_t t);
       return 512 * fhs_model::slice_of(t.slot, t.tx) + 256 * (t.ty & 1) + fhs_model::tag_index(t.slot, t.tx, t.ty);
     endfunction
 
@@ -613,8 +865,13 @@ package fhs_model_pkg;
     function void rewrite_slot(int slot);
       foreach (written[i]) begin
         if (written[i].slot == slot) begin
-          queue_tag(slot, written[i].tx, written[i].ty, 1'b0, 1'b0, 0);
-          queue_tile(slot, written[i].tx, written[i].ty, written[i].format, written[i].pointer);
+          bit [63:0][31:0] pixels;
+          bit [11:0] codes;
+          codes = codes_for(written[i].count);
+          tile_pixels(codes, pixels);
+          queue_clear(slot, written[i].tx, written[i].ty);
+          queue_tile(slot, written[i].tx, written[i].ty, written[i].count, codes, written[i].pointer, pixels);
+          written[i].codes = codes;
         end
       end
     endfunction

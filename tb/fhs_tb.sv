@@ -1,4 +1,6 @@
-module fhs_tb;
+module fhs_tb #(
+  parameter int LANES = 16
+);
 
   import fhs_model_pkg::*;
 
@@ -46,7 +48,9 @@ module fhs_tb;
   logic [8:0] scan_in = '0;
   wire [8:0] scan_out;
 
-  fhs_top dut (
+  fhs_top #(
+    .LANES (LANES)
+  ) dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .tw_valid  (tw_valid),
@@ -89,9 +93,14 @@ module fhs_tb;
     bit [63:0] forward;
     bit [63:0] backward;
     bit racing;
-    block_t version [2][3];       // per port, while tiles it reads are replaced
+    int versions;
+    block_t version [2][VERSIONS];  // per port, while tiles it reads are written
+    bit race_miss;                  // a row certainly missed
+    bit race_maybe;                 // a row may have missed
     function new();
       racing = 1'b0;
+      race_miss = 1'b0;
+      race_maybe = 1'b0;
       beats[0] = 0;
       beats[1] = 0;
       first_valid[0] = -1;
@@ -105,15 +114,21 @@ module fhs_tb;
   // BENCH STATE
   fhs_model model;
   fhs_stimulus stim;
-  fhs_model race_model [3];       // old, cleared and new state of tiles being replaced
+  fhs_model race_model [VERSIONS]; // store after each command of a sequence racing the beats
+  int race_versions = 0;
   bit racing = 1'b0;
+  int race_floor [int];            // earliest version each tile may still show, by port and tile
+  int race_rows [3] = '{0, 0, 0};  // tile rows seen as first, between and last version
   string test = "workload";
   int seed = 1;
   int cycle = 0;
   int reg_cycle = 0;
-  int lanes = 16;
-  int beats_per_block = 4;
-  bit lanes_known = 1'b0;
+  int lanes = LANES;
+  int beats_per_block = 64 / LANES;
+
+  // beats seen by count code and starting tile row, and straddles by upper and lower count code
+  bit cover_row [4][8];
+  bit cover_straddle [4][4];
 
   // core engine knobs
   int tw_gap_pct = 0;
@@ -255,6 +270,7 @@ module fhs_tb;
     fwd_pending.delete();
     stim.vectors.delete();
     stim.writes.delete();
+    stim.forget_plan();
     rm_miss = 0;
     rm_conflicts_low = 0;
     rm_conflicts_high = 0;
@@ -295,6 +311,14 @@ module fhs_tb;
       if (latency > latency_max)
         latency_max = latency;
     end
+    if (rec.racing) begin
+      pairs_missing += int'(rec.race_miss);
+      if (rec.race_miss)
+        rm_miss = 1;
+      else if (rec.race_maybe && rm_miss == 0)
+        rm_miss = 2;
+      return;
+    end
     any_miss = 1'b0;
     all_miss = 1'b1;
     for (int v = 0; v < 2; v++) begin
@@ -305,14 +329,68 @@ module fhs_tb;
         all_miss = all_miss & miss;
       end
     end
-    if (rec.racing && rm_miss == 0)
-      rm_miss = 2;
     pairs_missing += int'(any_miss);
     pairs_either += int'(rec.variants == 2'b11);
     if (all_miss)
       rm_miss = 1;
     else if (any_miss && rm_miss == 0)
       rm_miss = 2;
+  endfunction
+
+  // A beat of a pair taken while tile writes race it: each tile row in it must
+  // show one state of the store, and a tile never goes back to an earlier state
+  function automatic void race_beat(pair_rec rec, int port, int k, logic [511:0] data);
+    bit [VERSIONS-1:0] fits [4];
+    bit [VERSIONS-1:0] absent [4];
+    bit [3:0] used;
+    block_t first;
+    first = rec.version[port][0];
+    fhs_model::beat_versions(rec.version[port], rec.versions, lanes, k, data, fits, absent, used);
+    for (int g = 0; g < 4; g++) begin
+      if (used[g]) begin
+        int tx;
+        int ty;
+        int key;
+        int floor;
+        bit [VERSIONS-1:0] allowed;
+        tx = (first.x >> 3) + g / 2;
+        ty = (first.y >> 3) + g % 2;
+        key = (port << 28) | (first.slot << 24) | (ty << 12) | tx;
+        floor = race_floor.exists(key) ? race_floor[key] : 0;
+        allowed = fits[g] & ~((VERSIONS'(1) << floor) - 1);
+        if (allowed == '0) begin
+          string seen;
+          seen = "";
+          for (int i = 0; i < lanes; i++)
+            if (fhs_model::beat_tile(first, lanes, k, i) == g)
+              seen = {seen, $sformatf(" %h", data[32 * i +: 32])};
+          fail($sformatf("px%0d pair %0d beat %0d, tile (%0d, %0d) of slot %0d, rows from %0d: matches no state of the store from state %0d of %0d on (states matched %b); seen%s; old tile %s, last state %s",
+                         port, rec.id, k, tx, ty, first.slot, (first.y + lanes / 8 * k) & 7, floor, rec.versions, fits[g], seen,
+                         tile_row_text(rec.version[port][0], lanes, k, g), tile_row_text(rec.version[port][rec.versions - 1], lanes, k, g)));
+        end
+        while (!allowed[floor])
+          floor++;
+        race_floor[key] = floor;
+        if (fits[g] != (VERSIONS'(1) << rec.versions) - 1)
+          race_rows[(floor == 0) ? 0 : (allowed[rec.versions - 1] ? 2 : 1)]++;
+        if ((allowed & ~absent[g]) == '0)
+          rec.race_miss = 1'b1;
+        else if ((allowed & absent[g]) != '0)
+          rec.race_maybe = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic string tile_row_text(block_t block, int lanes, int k, int g);
+    bit [511:0] care;
+    bit [511:0] want;
+    string text;
+    text = "";
+    want = fhs_model::beat_data(block, lanes, k, care);
+    for (int i = 0; i < lanes; i++)
+      if (fhs_model::beat_tile(block, lanes, k, i) == g)
+        text = {text, $sformatf(" %h", want[32 * i +: 32])};
+    return text;
   endfunction
 
   function automatic void take_beat(int port, logic [511:0] data);
@@ -324,9 +402,7 @@ module fhs_tb;
     rec = expected[port][0];
     k = rec.beats[port];
     if (rec.racing) begin
-      if (!fhs_model::beat_in_versions(rec.version[port], lanes, k, data))
-        fail($sformatf("px%0d pair %0d beat %0d: a tile being replaced is not read whole as its old, its absent or its new version: %h",
-                       port, rec.id, k, data));
+      race_beat(rec, port, k, data);
       rec.beats[port] = k + 1;
       last_progress = cycle;
       if (k + 1 == beats_per_block) begin
@@ -412,6 +488,24 @@ module fhs_tb;
     held_data[port] = data;
   endfunction
 
+  function automatic void cover_beats(block_t block);
+    for (int k = 0; k < beats_per_block; k++) begin
+      int top;
+      top = block.y + lanes / 8 * k;
+      for (int tx = block.x >> 3; tx <= (block.x + 7) >> 3; tx++) begin
+        bit [33:0] upper;
+        bit [33:0] lower;
+        upper = model.entry_of(block.slot, tx, top >> 3);
+        lower = model.entry_of(block.slot, tx, (top >> 3) + 1);
+        if (fhs_model::entry_holds(upper, tx, top >> 3)) begin
+          cover_row[upper[2:1]][top & 7] = 1'b1;
+          if (lanes == 16 && (top & 7) == 7 && fhs_model::entry_holds(lower, tx, (top >> 3) + 1))
+            cover_straddle[upper[2:1]][lower[2:1]] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
   function automatic void accept_vector(bit [63:0] vector);
     pair_rec rec;
     bit [63:0] forward;
@@ -442,12 +536,15 @@ module fhs_tb;
     rm_clamps = rm_clamps + int'(rec.block[0][0].clamped) + int'(rec.block[0][1].clamped);
     if (racing) begin
       rec.racing = 1'b1;
+      rec.versions = race_versions;
       pairs_racing += int'(stim.writes.size() != 0);
-      for (int v = 0; v < 3; v++) begin
+      for (int v = 0; v < race_versions; v++) begin
         rec.version[0][v] = race_model[v].reference(forward, model.older_slot);
         rec.version[1][v] = race_model[v].reference(vector, !model.older_slot);
       end
     end
+    cover_beats(rec.block[model.older_slot][0]);
+    cover_beats(rec.block[model.older_slot][1]);
     expected[0].push_back(rec);
     expected[1].push_back(rec);
     last_rec = rec;
@@ -711,14 +808,7 @@ module fhs_tb;
     if (access_discarded && addr != A_ID)
       return;
     case (addr)
-      A_ID: begin
-        if (!lanes_known && (rdata == 32'h46480010 || rdata == 32'h46480008)) begin
-          lanes = rdata[7:0];
-          beats_per_block = 64 / lanes;
-          lanes_known = 1'b1;
-        end
-        want = 32'h46480000 + lanes;
-      end
+      A_ID: want = 32'h46480000 + lanes;
       A_CONTROL: begin
         if (!rm_control_known) begin
           model.older_slot = rdata[0];
@@ -905,6 +995,11 @@ module fhs_tb;
     $finish;
   endtask
 
+  // TILES
+  function automatic void retag(tile_t t);
+    stim.queue_tag(t.slot, t.tx, t.ty, 1'b1, t.count, t.codes, t.pointer);
+  endfunction
+
   // WORKLOAD
   task automatic run_workload();
     real steady_from_ns;
@@ -914,8 +1009,8 @@ module fhs_tb;
     real cycles_per_pair;
     start_up();
     set_frame(16, 8);
-    stim.populate(0, 0, 0, 16, 8, 25);
-    stim.populate(1, 0, 0, 16, 8, 25);
+    stim.populate(0, 0, 0, 16, 8);
+    stim.populate(1, 0, 0, 16, 8);
     drain();
     measure = 1'b1;
     // batch order
@@ -958,7 +1053,8 @@ module fhs_tb;
     // window of sustained traffic, for the power analysis
     $display("FIGURE steady_from_ns %0.1f", steady_from_ns);
     $display("FIGURE steady_to_ns %0.1f", steady_to_ns);
-    note($sformatf("latency over %0d pairs", latency_pairs));
+    note($sformatf("latency over %0d pairs; tiles of 4, 8, 12 and 16 sectors: %0d, %0d, %0d and %0d", latency_pairs,
+                   stim.written_counts[0], stim.written_counts[1], stim.written_counts[2], stim.written_counts[3]));
     finish_pass();
   endtask
 
@@ -990,8 +1086,8 @@ module fhs_tb;
     int bx;
     start_up();
     set_frame(24, 8);
-    stim.populate(0, 0, 0, 24, 8, 20);
-    stim.populate(1, 0, 0, 24, 8, 20);
+    stim.populate(0, 0, 0, 24, 8);
+    stim.populate(1, 0, 0, 24, 8);
     drain();
     // single columns on one slice: slot 0 column tx, slot 1 column tx + 2
     for (int i = 0; i < 6; i++) begin
@@ -1047,31 +1143,12 @@ module fhs_tb;
     check_status_and_clamps();
   endtask
 
-  task automatic run_random();
-    int width;
-    int height;
-    start_up();
-    width = pick(1, 40);
-    height = pick(1, 16);
-    stim.populate(0, 0, 0, width, height, 30);
-    stim.populate(1, 0, 0, width, height, 30);
-    drain();
-    random_round(width, height, 4);
-    set_older(1'b1);
-    random_round(pick(1, width), pick(1, height), 3);
-    random_round(pick(1, 1023), pick(1, 1023), 2);
-    reg_write(A_CLAMPS, 32'h1);
-    reg_check(A_CLAMPS);
-    random_round(width, height, 2);
-    finish_pass();
-  endtask
-
   // PIXEL BACK-PRESSURE
   task automatic run_backpressure();
     start_up();
     set_frame(16, 8);
-    stim.populate(0, 0, 0, 16, 8, 25);
-    stim.populate(1, 0, 0, 16, 8, 25);
+    stim.populate(0, 0, 0, 16, 8);
+    stim.populate(1, 0, 0, 16, 8);
     drain();
     // px0 slowed: path 1 runs a pair ahead and waits for the lockstep, which is no conflict
     px_ready_pct[0] = 25;
@@ -1147,11 +1224,11 @@ module fhs_tb;
     int four_gap;
     start_up();
     set_frame(16, 8);
-    // slice 0 holds the load's tiles in sectors 0 to 511, all in the delta format
+    // slice 0 holds the load's tiles in sectors 0 to 511, all of 8 sectors
     for (int tx = 0; tx < 16; tx += 4) begin
       for (int ty = 0; ty < 8; ty++) begin
-        void'(stim.add_tile(0, tx, ty, 0));
-        void'(stim.add_tile(1, tx + 2, ty, 0));
+        void'(stim.add_tile(0, tx, ty, 8));
+        void'(stim.add_tile(1, tx + 2, ty, 8));
       end
     end
     drain();
@@ -1188,6 +1265,341 @@ module fhs_tb;
     finish_pass();
   endtask
 
+  // TILE FORMAT
+  // Counts down each tile column follow a cyclic sequence in which every count
+  // follows every count once. Columns 4 to 7 start the sequence half way, so
+  // that the pair which the 16-row frame cuts off in columns 0 to 3 stands
+  // whole in them. Blocks at every row offset then start beats at every row of
+  // every count and straddle every pair of counts.
+  localparam int COUNT_ORDER [16] = '{0, 0, 1, 0, 2, 0, 3, 1, 1, 2, 1, 3, 2, 2, 3, 3};
+
+  task automatic run_formats();
+    start_up();
+    set_frame(8, 16);
+    // pools start near their end, so that tiles run across it
+    stim.alloc_next = '{708, 708, 708, 708};
+    for (int slot = 0; slot < 2; slot++)
+      for (int tx = 0; tx < 8; tx++)
+        for (int ty = 0; ty < 16; ty++)
+          void'(stim.add_tile(slot, tx, ty, 4 * (COUNT_ORDER[(ty + 8 * (tx / 4) + 3 * slot) % 16] + 1)));
+    drain();
+    if (stim.evictions != 0 || stim.wraps < 4)
+      fail($sformatf("bench error: %0d tiles evicted and %0d across the pool's end", stim.evictions, stim.wraps));
+    // forward blocks in columns 0 to 4, backward ones four columns to the right
+    for (int older = 0; older < 2; older++) begin
+      set_older(older);
+      for (int k = 0; k < 4; k++) begin
+        for (int i = 0; i < 32; i++) begin
+          int by;
+          int offset;
+          int dx;
+          by = (32 * k + i) / 8;
+          offset = (32 * k + i) % 8;
+          dx = pick(-7, 7);
+          stim.batch_pairs.push_back(stim.make_pair(by % 4, by, dx, offset, dx + 32, offset));
+        end
+        stim.add_batch(32);
+      end
+      stim.link_batches(ALTERNATE);
+      drain();
+    end
+    for (int n = 0; n < 4; n++)
+      for (int r = 0; r < 8; r++)
+        if (!cover_row[n][r])
+          fail($sformatf("bench error: no beat started at row %0d of a tile of %0d sectors", r, 4 * (n + 1)));
+    if (lanes == 16)
+      for (int a = 0; a < 4; a++)
+        for (int b = 0; b < 4; b++)
+          if (!cover_straddle[a][b])
+            fail($sformatf("bench error: no beat ran from a tile of %0d sectors into one of %0d below", 4 * (a + 1), 4 * (b + 1)));
+    if (pairs_missing != 0)
+      fail("bench error: a format tile was taken as absent");
+    note($sformatf("beats started at every row of every count%s; %0d tiles ran across a pool's end",
+                   (lanes == 16) ? " and straddled every pair of counts" : "", stim.wraps));
+    check_status_and_clamps();
+    finish_pass();
+  endtask
+
+  // WIDTHS AND THE FIT RULE
+  function automatic bit [11:0] codes_of(int r, int g, int b, int a);
+    int w [4];
+    bit [11:0] codes;
+    w = '{r, g, b, a};
+    for (int c = 0; c < 4; c++)
+      codes[3 * c +: 3] = (w[c] == 8) ? 3'd7 : 3'(w[c]);
+    return codes;
+  endfunction
+
+  task automatic run_widths();
+    bit [11:0] need [$];
+    bit [11:0] stored [$];
+    int counts [$];
+    tile_t broken [$];
+    int first;
+    int start;
+    start_up();
+    set_frame(16, 8);
+    // width 0 and width 8 on each channel alone
+    for (int c = 0; c < 4; c++) begin
+      for (int eight = 0; eight < 2; eight++) begin
+        bit [11:0] codes;
+        codes = stim.codes_for(4 * pick(1, 4));
+        codes[3 * c +: 3] = eight ? 3'd7 : 3'd0;
+        need.push_back(codes);
+        stored.push_back(codes);
+        counts.push_back(0);
+      end
+    end
+    // width sums at the limit of each count
+    first = need.size();
+    need.push_back(codes_of(4, 0, 0, 0));
+    need.push_back(codes_of(1, 1, 1, 1));
+    need.push_back(codes_of(0, 2, 0, 2));
+    need.push_back(codes_of(0, 0, 0, 4));
+    need.push_back(codes_of(8, 5, 0, 0));
+    need.push_back(codes_of(3, 3, 3, 4));
+    need.push_back(codes_of(0, 0, 5, 8));
+    need.push_back(codes_of(8, 8, 6, 0));
+    need.push_back(codes_of(6, 5, 5, 6));
+    need.push_back(codes_of(0, 6, 8, 8));
+    need.push_back(codes_of(8, 8, 8, 8));
+    need.push_back(codes_of(0, 0, 0, 0));
+    for (int i = first; i < need.size(); i++) begin
+      int sum;
+      stored.push_back(need[i]);
+      counts.push_back(0);
+      sum = fhs_model::width_sum(need[i]);
+      if (sum != 0 && sum != fhs_model::width_limit(fhs_model::smallest_count(sum)))
+        fail($sformatf("bench error: width sum %0d is not the limit of a count", sum));
+    end
+    // stored wider, or in more sectors, than the pixels need
+    need.push_back(codes_of(1, 2, 1, 0));
+    stored.push_back(codes_of(3, 4, 3, 2));
+    counts.push_back(0);
+    need.push_back(codes_of(2, 0, 1, 1));
+    stored.push_back(codes_of(2, 0, 1, 1));
+    counts.push_back(16);
+    need.push_back(codes_of(3, 3, 2, 2));
+    stored.push_back(codes_of(3, 3, 2, 2));
+    counts.push_back(12);
+    // the settings in turn over both frames
+    start = pick(0, need.size() - 1);
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int ty = 0; ty < 8; ty++) begin
+        for (int tx = 0; tx < 16; tx++) begin
+          int n;
+          n = (start + 128 * slot + 16 * ty + tx) % need.size();
+          void'(stim.put_tile(slot, tx, ty, need[n], stored[n], counts[n]));
+        end
+      end
+    end
+    drain();
+    if (stim.evictions != 0)
+      fail("bench error: the width tiles do not fit the pools");
+    // every tile aligned, then at random offsets
+    for (int by = 0; by < 8; by++)
+      for (int bx = 0; bx < 16; bx++)
+        stim.batch_pairs.push_back(stim.make_pair(bx, by, 0, 0, 0, 0));
+    stim.add_batch(128);
+    stim.free_batches(2, 64, 16, 8);
+    stim.link_batches(ALTERNATE);
+    drain();
+    if (pairs_missing != 0)
+      fail("bench error: a width tile was taken as absent");
+    check_status_and_clamps();
+    // tags one above the limit of their count are written absent, over present tiles
+    for (int i = 0; i < 5; i++) begin
+      tile_t t;
+      int count;
+      bit [11:0] codes;
+      t = stim.written[19 * i + 1 + 128 * (i % 2)];
+      case (i)
+        0: begin count = 4; codes = codes_of(2, 1, 1, 1); end
+        1: begin count = 8; codes = codes_of(8, 6, 0, 0); end
+        2: begin count = 12; codes = codes_of(8, 8, 6, 1); end
+        3: begin count = 4; codes = codes_of(8, 8, 8, 8); end
+        default: begin count = 8; codes = codes_of(0, 3, 6, 5); end
+      endcase
+      stim.queue_tag(t.slot, t.tx, t.ty, 1'b1, count, codes, t.pointer);
+      broken.push_back(t);
+    end
+    drain();
+    foreach (broken[i]) begin
+      if (stim.is_present(broken[i]))
+        fail("bench error: a tag over the fit rule was taken as present");
+      for (int k = 0; k < 4; k++) begin
+        int dx;
+        int dy;
+        dx = (k == 0) ? 0 : pick(-7, 7);
+        dy = (k == 0) ? 0 : pick(-7, 7);
+        if (broken[i].slot == 0)
+          stim.batch_pairs.push_back(stim.make_pair(broken[i].tx, broken[i].ty, dx, dy, 0, 0));
+        else
+          stim.batch_pairs.push_back(stim.make_pair(broken[i].tx, broken[i].ty, 0, 0, dx, dy));
+      end
+    end
+    stim.add_batch(4 * broken.size());
+    stim.link_batches(ALTERNATE);
+    drain();
+    if (rm_miss != 1)
+      fail("bench error: the tiles under tags over the fit rule were not read");
+    check_status_and_clamps();
+    // the same entries take a legal tag again
+    foreach (broken[i])
+      retag(broken[i]);
+    drain();
+    foreach (broken[i])
+      stim.batch_pairs.push_back(stim.make_pair(broken[i].tx, broken[i].ty, 0, 0, 0, 0));
+    stim.add_batch(broken.size());
+    stim.link_batches(BATCH_ORDER);
+    drain();
+    check_status_and_clamps();
+    finish_pass();
+  endtask
+
+  // RACES ON ONE TILE
+  // A pair whose forward block covers part of the target tile, the backward one elsewhere
+  function automatic pairvec_t race_pair(tile_t target);
+    pairvec_t p;
+    int fdx;
+    int fdy;
+    fdx = pick(-7, 7);
+    fdy = pick(-7, 7);
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      p = stim.make_pair(target.tx, target.ty, fdx, fdy, pick(-24, 24), pick(-24, 24));
+      if (stim.pair_overlap(p) == 0)
+        return p;
+    end
+    return p;
+  endfunction
+
+  task automatic run_race();
+    tile_t target;
+    int region;
+    int longest;
+    int following;
+    int spaced;
+    int close_clears;
+    start_up();
+    set_frame(16, 8);
+    // the target keeps 16 sectors across the end of slice 1's pool
+    region = 1016;
+    stim.alloc_next[1] = region;
+    target = stim.add_tile(0, 5, 3, 16);
+    for (int slot = 0; slot < 2; slot++)
+      for (int ty = 0; ty < 8; ty++)
+        for (int tx = 0; tx < 16; tx++)
+          if (slot != 0 || tx != 5 || ty != 3)
+            void'(stim.add_tile(slot, tx, ty));
+    drain();
+    if (stim.evictions != 0)
+      fail("bench error: the race tiles do not fit the pools");
+    longest = 0;
+    following = 0;
+    spaced = 0;
+    close_clears = 0;
+    for (int round = 0; round < 40; round++) begin
+      write_t commands [$];
+      int kind;
+      int count;
+      int base;
+      int started;
+      bit [33:0] entry;
+      kind = round % 4;
+      entry = model.entry_of(0, target.tx, target.ty);
+      if (kind == 2 && !fhs_model::entry_holds(entry, target.tx, target.ty))
+        kind = 0;
+      count = 4 * pick(1, 4);
+      case (kind)
+        // replacement in order: clear, new sectors, new tag
+        0, 1: begin
+          bit [63:0][31:0] pixels;
+          bit [11:0] codes;
+          codes = stim.codes_for(count);
+          stim.tile_pixels(codes, pixels);
+          stim.queue_clear(0, target.tx, target.ty);
+          stim.queue_tile(0, target.tx, target.ty, count, codes, region, pixels);
+        end
+        // sector writes to the present tile, which decode with its tag
+        2: begin
+          count = fhs_model::entry_count(entry);
+          for (int i = 0; i < count / 2; i++)
+            if (chance(60) || i == 0)
+              stim.queue_sector_pair(1, ((region + 2 * i) % SECTORS) / 2, random256());
+        end
+        // clear and sector writes with no new tag
+        default: begin
+          stim.queue_clear(0, target.tx, target.ty);
+          for (int i = 0; i < count / 2; i++)
+            stim.queue_sector_pair(1, ((region + 2 * i) % SECTORS) / 2, random256());
+        end
+      endcase
+      commands = stim.writes;
+      stim.writes.delete();
+      race_commands(commands);
+      for (int i = 0; i < 24; i++)
+        stim.batch_pairs.push_back(race_pair(target));
+      stim.add_batch(24);
+      stim.link_batches(ALTERNATE);
+      // the commands follow each other once beats stream over the tile
+      started = pair_count;
+      while (pair_count < started + 3)
+        @(posedge clk);
+      wait_cycles((5 * round) % 8);
+      base = tw_accept_cycles.size();
+      stim.writes = commands;
+      drain();
+      racing = 1'b0;
+      for (int i = base + 1; i < tw_accept_cycles.size(); i++) begin
+        if (tw_accept_cycles[i] - tw_accept_cycles[i - 1] > longest)
+          longest = tw_accept_cycles[i] - tw_accept_cycles[i - 1];
+        if (tw_accept_cycles[i] - tw_accept_cycles[i - 1] == 1)
+          following++;
+        spaced++;
+      end
+      if (kind != 2 && tw_accept_cycles[base + 1] - tw_accept_cycles[base] == 1)
+        close_clears++;
+      check_status_and_clamps();
+    end
+    note($sformatf("tile rows seen during the races: %0d as before the commands, %0d between, %0d as after; %0d of %0d commands taken in the cycle after the one before, none more than %0d cycles apart; %0d clears followed at once by a sector write",
+                   race_rows[0], race_rows[1], race_rows[2], following, spaced, longest, close_clears));
+    if (race_rows[0] == 0 || race_rows[1] == 0 || race_rows[2] == 0 || close_clears == 0)
+      fail("bench error: the commands did not meet the beats in every phase, or no sector write followed a clear at once");
+    finish_pass();
+  endtask
+
+  // TILE WRITES RACING BEATS
+  // Pairs accepted from here on are checked against every state that the
+  // store passes through while the commands act, one state a command
+  function automatic void race_commands(write_t commands [$]);
+    if (commands.size() + 1 > VERSIONS)
+      fail("bench error: too many commands in one race");
+    race_model[0] = model.copy();
+    foreach (commands[i]) begin
+      race_model[i + 1] = race_model[i].copy();
+      race_model[i + 1].tile_write(commands[i].address, commands[i].data);
+    end
+    race_versions = commands.size() + 1;
+    race_floor.delete();
+    racing = 1'b1;
+  endfunction
+
+  // Replacements in order take every tile from old to absent to new, so three
+  // states suffice: before, after the clears alone, after every command
+  function automatic void race_replacement(write_t commands [$]);
+    race_model[0] = model.copy();
+    race_model[1] = model.copy();
+    race_model[2] = model.copy();
+    foreach (commands[i]) begin
+      if (commands[i].address[23] && !commands[i].data[0])
+        race_model[1].tile_write(commands[i].address, commands[i].data);
+      race_model[2].tile_write(commands[i].address, commands[i].data);
+    end
+    race_versions = 3;
+    race_floor.delete();
+    racing = 1'b1;
+  endfunction
+
   // CACHE MISSES AND SECTOR REUSE
 
   task automatic read_tiles(tile_t list [$]);
@@ -1210,8 +1622,20 @@ module fhs_tb;
     tile_t fresh [$];
     start_up();
     set_frame(240, 135);
-    stim.cache_fill();
+    stim.mix = '{20, 30, 30, 20};
+    stim.cache_fill(560);
     drain();
+    // every pool filled and taken round past its end
+    for (int slice = 0; slice < 4; slice++) begin
+      int held;
+      int sectors;
+      stim.pool_use(slice, held, sectors);
+      note($sformatf("slice %0d pool holds %0d tiles in %0d sectors", slice, held, sectors));
+      if (held < 64 || held > 256 || sectors < SECTORS - 64)
+        fail($sformatf("bench error: slice %0d pool holds %0d tiles in %0d sectors, not a full pool", slice, held, sectors));
+    end
+    if (stim.evictions == 0)
+      fail("bench error: no pool was taken round past its end");
     // present tiles only: no miss
     present.delete();
     for (int i = 0; i < 60; i++)
@@ -1220,16 +1644,16 @@ module fhs_tb;
     if (rm_miss != 0)
       fail("bench error: a present tile was taken as absent");
     reg_check(A_STATUS);
-    // aliases of present tiles and tiles never written
+    // aliases of written tiles, and tiles whose sectors were taken again
     absent.delete();
-    for (int i = 0; i < 40; i++) begin
-      tile_t a;
-      a = stim.alias_of(stim.tiles[pick(0, stim.tiles.size() - 1)]);
-      absent.push_back(a);
-    end
+    for (int i = 0; i < 30; i++)
+      absent.push_back(stim.alias_of(stim.tiles[pick(0, stim.tiles.size() - 1)]));
+    foreach (stim.tiles[i])
+      if (!stim.is_present(stim.tiles[i]) && absent.size() < 50)
+        absent.push_back(stim.tiles[i]);
     read_tiles(absent);
     check_status_and_clamps();
-    // replacement rounds: clear the tag, rewrite its sectors for a new tile, write the new tag;
+    // replacement rounds: clear the tag, take sectors from the pool, write the new tag;
     // in the last two, pairs read the same tiles meanwhile
     for (int round = 0; round < 4; round++) begin
       tile_t gone [$];
@@ -1237,8 +1661,8 @@ module fhs_tb;
       int attempts;
       fresh.delete();
       gone.delete();
-      // each replacement has tag entries of its own and a tile the tags hold, so every
-      // entry goes through at most old, cleared and new
+      // each replacement has tag entries of its own, so every entry goes
+      // through at most old, cleared and new
       touched.delete();
       attempts = 0;
       while (gone.size() < 30) begin
@@ -1255,12 +1679,12 @@ module fhs_tb;
           new_tile.tx = (old_tile.tx + 4 * pick(1, 10)) % 240;
           new_tile.ty = pick(0, 134);
         end
-        if (!stim.is_present(old_tile) || touched.exists(stim.entry_of(old_tile)) || touched.exists(stim.entry_of(new_tile)))
+        if (!stim.is_planned(old_tile) || touched.exists(stim.entry_number(old_tile)) || touched.exists(stim.entry_number(new_tile)))
           continue;
-        touched[stim.entry_of(old_tile)] = 1'b1;
-        touched[stim.entry_of(new_tile)] = 1'b1;
-        stim.queue_tag(old_tile.slot, old_tile.tx, old_tile.ty, 1'b0, 1'b0, 0);
-        stim.queue_tile(new_tile.slot, new_tile.tx, new_tile.ty, new_tile.format, new_tile.pointer);
+        touched[stim.entry_number(old_tile)] = 1'b1;
+        touched[stim.entry_number(new_tile)] = 1'b1;
+        stim.queue_clear(old_tile.slot, old_tile.tx, old_tile.ty);
+        new_tile = stim.add_tile(new_tile.slot, new_tile.tx, new_tile.ty);
         stim.tiles.delete(index);
         stim.tiles.push_back(new_tile);
         gone.push_back(old_tile);
@@ -1271,15 +1695,7 @@ module fhs_tb;
         int started;
         replacement = stim.writes;
         stim.writes.delete();
-        race_model[0] = model.copy();
-        race_model[1] = model.copy();
-        race_model[2] = model.copy();
-        foreach (replacement[i]) begin
-          if (replacement[i].address[23] && !replacement[i].data[0])
-            race_model[1].tile_write(replacement[i].address, replacement[i].data);
-          race_model[2].tile_write(replacement[i].address, replacement[i].data);
-        end
-        racing = 1'b1;
+        race_replacement(replacement);
         for (int k = 0; k < 2; k++) begin
           for (int i = 0; i < 30; i++) begin
             stim.batch_pairs.push_back(stim.tile_pair(gone[i], stim.some_tile(1 - gone[i].slot)));
@@ -1308,9 +1724,9 @@ module fhs_tb;
   task automatic run_advance();
     start_up();
     set_frame(16, 8);
-    // slot 0 older, slot 1 newer, each frame half raw
-    stim.populate(0, 0, 0, 16, 8, 40);
-    stim.populate(1, 0, 0, 16, 8, 40);
+    // slot 0 older, slot 1 newer
+    stim.populate(0, 0, 0, 16, 8);
+    stim.populate(1, 0, 0, 16, 8);
     drain();
     stim.advance_batches(40);
     stim.advance_batches(40);
@@ -1342,7 +1758,7 @@ module fhs_tb;
     finish_pass();
   endtask
 
-  // BURSTS
+  // VECTOR LINK
   // A batch's forward vectors offered to an idle block whose last vector was a
   // backward one; forward vectors alone take three cycles each
   task automatic forward_alone(int gap, int count);
@@ -1362,13 +1778,16 @@ module fhs_tb;
     drain();
   endtask
 
-  task automatic run_bursts();
+  task automatic run_vectors();
     int sizes [$];
+    int width;
+    int height;
     start_up();
     set_frame(16, 8);
-    stim.populate(0, 0, 0, 16, 8, 25);
-    stim.populate(1, 0, 0, 16, 8, 25);
+    stim.populate(0, 0, 0, 16, 8);
+    stim.populate(1, 0, 0, 16, 8);
     drain();
+    // batches of 1 to 256 in bursts of forward and backward vectors
     sizes = '{1, 2, 3, 4, 7, 8, 1, 15, 16, 33, 256, 5, 2};
     foreach (sizes[k]) begin
       for (int i = 0; i < sizes[k]; i++)
@@ -1388,6 +1807,20 @@ module fhs_tb;
     for (int gap = 0; gap < 8; gap++)
       forward_alone(gap, 4);
     check_status_and_clamps();
+    // random vectors and frame sizes, clamping
+    width = pick(1, 40);
+    height = pick(1, 16);
+    stim.restart_pool();
+    stim.populate(0, 0, 0, width, height);
+    stim.populate(1, 0, 0, width, height);
+    drain();
+    random_round(width, height, 4);
+    set_older(1'b1);
+    random_round(pick(1, width), pick(1, height), 3);
+    random_round(pick(1, 1023), pick(1, 1023), 2);
+    reg_write(A_CLAMPS, 32'h1);
+    reg_check(A_CLAMPS);
+    random_round(width, height, 2);
     finish_pass();
   endtask
 
@@ -1462,8 +1895,10 @@ module fhs_tb;
     int first_write;
     start_up();
     set_frame(16, 8);
-    stim.populate(0, 0, 0, 16, 8, 25);
-    stim.populate(1, 0, 0, 16, 8, 25);
+    // pools below sector 896, which the writes in mid-traffic take
+    stim.mix = '{25, 50, 25, 0};
+    stim.populate(0, 0, 0, 16, 8);
+    stim.populate(1, 0, 0, 16, 8);
     drain();
     // non-reset values in the core registers, some conflicts among the pairs
     set_older(1'b1);
@@ -1524,7 +1959,7 @@ module fhs_tb;
     // the pool kept its sectors: tags again onto sectors written long before the reset
     set_frame(16, 8);
     foreach (stim.written[i])
-      stim.queue_tag(stim.written[i].slot, stim.written[i].tx, stim.written[i].ty, 1'b1, stim.written[i].format, stim.written[i].pointer);
+      retag(stim.written[i]);
     drain();
     stim.free_batches(1, 48, 16, 8);
     stim.link_batches(BATCH_ORDER);
@@ -1599,7 +2034,7 @@ module fhs_tb;
       int started;
       // tags again onto the kept sectors, and pairs read whole after the last reset
       foreach (stim.written[i])
-        stim.queue_tag(stim.written[i].slot, stim.written[i].tx, stim.written[i].ty, 1'b1, stim.written[i].format, stim.written[i].pointer);
+        retag(stim.written[i]);
       drain();
       stim.free_batches(1, 4, 16, 8);
       stim.link_batches(BATCH_ORDER);
@@ -1616,9 +2051,9 @@ module fhs_tb;
     end
     // everything works after the resets
     set_frame(16, 8);
-    stim.alloc_next = '{0, 0, 0, 0};
-    stim.populate(0, 0, 0, 16, 4, 25);
-    stim.populate(1, 0, 0, 16, 4, 25);
+    stim.restart_pool();
+    stim.populate(0, 0, 0, 16, 4);
+    stim.populate(1, 0, 0, 16, 4);
     drain();
     stim.free_batches(2, 24, 16, 8);
     stim.link_batches(BURSTS);
@@ -1660,8 +2095,8 @@ module fhs_tb;
     logic [31:0] rdata;
     start_up();
     set_frame(16, 8);
-    stim.populate(0, 0, 0, 16, 8, 25);
-    stim.populate(1, 0, 0, 16, 8, 25);
+    stim.populate(0, 0, 0, 16, 8);
+    stim.populate(1, 0, 0, 16, 8);
     drain();
     reg_write(A_CLAMPS, 32'h0);
     // traffic runs through the register resets
@@ -1774,12 +2209,14 @@ module fhs_tb;
     case (test)
       "workload": run_workload();
       "conflicts": run_conflicts();
-      "random": run_random();
+      "vectors": run_vectors();
       "backpressure": run_backpressure();
       "writes": run_writes();
       "cache": run_cache();
       "advance": run_advance();
-      "bursts": run_bursts();
+      "formats": run_formats();
+      "widths": run_widths();
+      "race": run_race();
       "core_reset": run_core_reset();
       "reg_reset": run_reg_reset();
       default: fail($sformatf("unknown test %s", test));
