@@ -9,7 +9,7 @@ export TEST_CONTROL_PORTS = scan_en test_mode
 # Skew bounded well under the tree builder's default of a tenth of the
 # period, since every ps of it spent on setup comes back as hold buffers.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN ?= 5
 export SETUP_SLACK_MARGIN = 0
 
 # The SRAM inputs need 50 ps of hold at every corner, which takes a few

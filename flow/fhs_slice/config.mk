@@ -24,6 +24,11 @@ export PDN_M5_PITCH = 1.35
 export PIN_CHANNEL = 12
 export TAG_GAP = 2.16
 
+# CLOCK TREE
+# Flat across the levels, hold inside the slice reads a few ps worse than in
+# the slice alone, where sign-off measured +1.9 ps with a margin of 5.
+export HOLD_SLACK_MARGIN = 12
+
 include $(FLOW_DIR)/common/floorplan.mk
 include $(FLOW_DIR)/common/place.mk
 include $(FLOW_DIR)/common/cts.mk
