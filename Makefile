@@ -23,6 +23,7 @@ LEVEL_CONFIG := $(CURDIR)/flow/$(LEVEL)/config.mk
 -include tools/equiv.mk
 -include flow/checks.mk
 -include flow/ci.mk
+-include tools/eco.mk
 include tools/flow.mk
 
 # LIBRARIES
@@ -247,7 +248,8 @@ runs/layout.png: build/fhs_top/routed.png
 
 # WHOLE SIGN-OFF
 # Every level to its final layout, then the sign-off command at each level,
-# one at a time and the partitions first, then the project's own checks.
+# one at a time and the partitions first, then the project's own checks,
+# then the A1 respin and its sign-off at the levels it changes.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory final LEVEL=fhs_slice
@@ -258,4 +260,35 @@ signoff:
 		signoff run signoff/$$level.toml -j 8 || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-clocks check-flat check-scan ci-checks || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	for config in fhs_gather_a1 fhs_top_a1; do \
+		signoff run signoff/$$config.toml -j 8 || status=1; \
+	done; \
 	exit $$status
+
+# HAND-OFF
+# The views of every level of one revision, A0 or A1, in build/handoff/REV,
+# with the sign-off configurations. A1 takes the slice unchanged from A0.
+REV ?= A0
+HANDOFF := build/handoff/$(REV)
+handoff_a1 = $(and $(filter A1,$(REV)),$(filter-out fhs_slice,$(1)))
+handoff_dir = build/$(if $(call handoff_a1,$(1)),a1/)$(1)
+
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(call handoff_dir,$(1))/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(call handoff_dir,$(1))/final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(call handoff_dir,$(1))/results/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(call handoff_dir,$(1))/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(call handoff_dir,$(1))/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	cp constraints/$(1).*.sdc constraints/fhs_common.sdc $(HANDOFF)/$(1)/
+	cp signoff/$(1)$(if $(call handoff_a1,$(1)),_a1).toml signoff/$(1).limits.toml $(HANDOFF)/signoff/
+
+endef
+
+.PHONY: handoff
+handoff:
+	@test "$(REV)" = A0 -o "$(REV)" = A1 || { echo "REV is A0 or A1"; exit 1; }
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/signoff
+	$(foreach level,fhs_slice fhs_gather fhs_top,$(call handoff_level,$(level)))
+	find $(HANDOFF) -type f | sort

@@ -234,3 +234,33 @@ For each revision, A0 and A1, the block is handed over as:
 
 A1 differs from A0 only above M1, and a GDS XOR of the two shows no
 difference below V1.
+
+Revision A1
+-----------
+
+A1 is built from the routed A0 by a script a level on its database. It
+rewires spare cells with metal above M1 and adds, moves and resizes no cell,
+so the cells, ports, pins, outline, clock tree and scan chains of A0 stay.
+The slice is the same in both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - seen at the ports
+     - level
+   * - arbitration
+     - on a slice conflict the reference that lost the last conflict gets
+       the slice, and the forward reference gets the first one after a core
+       reset; only timing changes, never data
+     - top
+   * - clamp status
+     - ``STATUS`` bit 1 is set when the clamp moves a reference, stays set,
+       reads as 1 once and is cleared by the read of ``STATUS``; a clamp in
+       the cycle of that read sets it again; a core reset clears it and a
+       register-port reset leaves it
+     - gather
+
+The hand-off views of both revisions have the same names, pins and
+constraints. ``make handoff REV=A1`` collects those of A1, with the slice's
+A0 views, and ``make eco`` builds and checks A1 from a built A0.

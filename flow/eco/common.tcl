@@ -1,0 +1,307 @@
+# Procedures shared by the ECO scripts. A script reads the routed A0
+# database, takes its spare cells by query, rewires them and routes again.
+# Nothing in it adds, moves or resizes a cell.
+
+proc eco_fail { message } {
+  utl::error FLW 990 $message
+}
+
+proc eco_inst { name } {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst == "NULL" } {
+    eco_fail "no instance $name"
+  }
+  return $inst
+}
+
+proc eco_pin_net { inst pin } {
+  set iterm [$inst findITerm $pin]
+  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+    eco_fail "[$inst getName]/$pin has no net"
+  }
+  return [$iterm getNet]
+}
+
+proc eco_centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Where a net is read or driven: its instance pins and ports
+proc eco_net_points { net } {
+  set points {}
+  foreach iterm [$net getITerms] {
+    lappend points [eco_centre [$iterm getInst]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+  return $points
+}
+
+proc eco_distance { a b } {
+  return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
+}
+
+proc eco_mean { points } {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr { $x + [lindex $point 0] }]
+    set y [expr { $y + [lindex $point 1] }]
+  }
+  set count [llength $points]
+  return [list [expr { $x / $count }] [expr { $y / $count }]]
+}
+
+# A spare is free while every input is on its group's tie net.
+proc eco_is_free { inst } {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if { [$mterm getIoType] != "INPUT" || [$mterm getSigType] ni {SIGNAL} } {
+      continue
+    }
+    if { [$mterm getName] in {SI SE} } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net == "NULL" || ![string match spare_*_low [$net getName]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The free spare cell of a kind (SDFHx1, NAND2x1, NOR2x1, INVx1, AO22x1)
+# nearest to a point, not among those already taken
+proc eco_nearest_spare { kind point taken } {
+  set best NULL
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match spare_*_${kind}_* [$inst getName]] || $inst in $taken || ![eco_is_free $inst] } {
+      continue
+    }
+    set distance [eco_distance [eco_centre $inst] $point]
+    if { $best == "NULL" || $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if { $best == "NULL" } {
+    eco_fail "no free spare $kind"
+  }
+  utl::info FLW 991 [format "spare %s at %.1f um from its point" [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
+  return $best
+}
+
+# Buffers, whose output equals their input
+proc eco_is_buffer { inst } {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc eco_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# The net back through buffers to the first other driver
+proc eco_source_net { net } {
+  set driver [eco_driver $net]
+  while { $driver != "NULL" && [eco_is_buffer $driver] } {
+    set net [eco_pin_net $driver A]
+    set driver [eco_driver $net]
+  }
+  return $net
+}
+
+# The net and every net that buffers copy it to
+proc eco_copies { net } {
+  set nets [list $net]
+  set index 0
+  while { $index < [llength $nets] } {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [eco_is_buffer $inst] } {
+        set copy [eco_pin_net $inst Y]
+        if { $copy ni $nets } {
+          lappend nets $copy
+        }
+      }
+    }
+    incr index
+  }
+  return $nets
+}
+
+# Of the copies of a signal, the one with a pin nearest to a point
+proc eco_nearest_copy { net point } {
+  set best NULL
+  set best_distance 0
+  foreach copy [eco_copies [eco_source_net $net]] {
+    foreach place [eco_net_points $copy] {
+      set distance [eco_distance $place $point]
+      if { $best == "NULL" || $distance < $best_distance } {
+        set best $copy
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# Rewiring. The spares carry dont_touch, which bars a change of their nets,
+# so it is lifted for the change and set again after it.
+set ::eco_touched {}
+
+proc eco_touch { net } {
+  if { $net != "NULL" && $net ni $::eco_touched } {
+    lappend ::eco_touched $net
+  }
+}
+
+proc eco_connect { inst pin net } {
+  set iterm [$inst findITerm $pin]
+  set keep [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  eco_touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  eco_touch $net
+  $inst setDoNotTouch $keep
+}
+
+proc eco_disconnect { inst pin } {
+  set iterm [$inst findITerm $pin]
+  set keep [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  eco_touch [$iterm getNet]
+  $iterm disconnect
+  $inst setDoNotTouch $keep
+}
+
+proc eco_new_net { name } {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if { $net == "NULL" } {
+    eco_fail "cannot create net $name"
+  }
+  eco_touch $net
+  return $net
+}
+
+# What the cells were before the change, to prove that none moved
+proc eco_record_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc eco_check_cells { before } {
+  set after [eco_record_cells]
+  if { [dict size $after] != [dict size $before] } {
+    eco_fail "[dict size $before] cells before the change, [dict size $after] after"
+  }
+  dict for {name cell} $before {
+    if { ![dict exists $after $name] || [dict get $after $name] != $cell } {
+      eco_fail "cell $name was moved, resized or removed"
+    }
+  }
+  utl::info FLW 992 "[dict size $after] cells, none added, moved or resized"
+}
+
+proc eco_port_point { name } {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if { $bterm == "NULL" } {
+    eco_fail "no port $name"
+  }
+  set box [$bterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# The reset as the registers see it: the inverted output of the reset
+# register, through its buffers, at the copy nearest to a point
+proc eco_reset_near { register point } {
+  set inverted [eco_pin_net $register QN]
+  foreach iterm [$inverted getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]] } {
+      return [eco_nearest_copy [eco_pin_net $inst Y] $point]
+    }
+  }
+  eco_fail "no inverter on [$register getName]/QN"
+}
+
+# ROUTING
+# Wires of every touched net go; the incremental global route gives them new
+# guides, and the detailed router wires them above M1. Antennas are mended
+# by metal bridges alone, so that no diode is added.
+proc eco_route {} {
+  foreach net $::eco_touched {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 993 "[llength $::eco_touched] nets to route: [lmap net $::eco_touched {$net getName}]"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -bridge_antennas -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  set faults [check_wiring]
+  if { $faults != 0 } {
+    eco_fail "$faults wiring faults after the route"
+  }
+}
+
+proc eco_write {} {
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  utl::info FLW 994 "written $::env(RESULTS_DIR)/6_1_fill.odb"
+}
+
+# Loads of an output pin of a kept module in the synthesized netlist, as
+# instance and pin pairs. The layout keeps the instance names of synthesis.
+proc eco_synthesized_loads { netlist instance pin } {
+  set stream [open $netlist]
+  set text [read $stream]
+  close $stream
+  set escaped [string map {. \\.} $instance]
+  if { ![regexp "\\\\$escaped\\s+\\((\[^;\]*)\\);" $text -> connections]
+       || ![regexp "\\.$pin\\((\[^()\]+)\\)" $connections -> net] } {
+    eco_fail "no $instance/$pin in $netlist"
+  }
+  set net [string trim $net]
+  set loads {}
+  foreach {match group} [regexp -all -indices -inline "\\.(\\w+)\\([string map {\\ \\\\ . \\. $ \\$ \[ \\\[ \] \\\]} $net]\\s*\\)" $text] {
+    set start [lindex $match 0]
+    set pin_name [string range $text [lindex $group 0] [lindex $group 1]]
+    set head [string range $text [expr { [string last ";" $text $start] + 1 }] $start]
+    if { [regexp {^\s*(\S+)\s+(\S+)\s*\(} $head -> cell name] && $name ne "\\$instance" } {
+      lappend loads [list [string trimleft $name \\] $pin_name]
+    }
+  }
+  return $loads
+}
+
+# A net left with a tie as its only pin loses the tie and goes.
+proc eco_drop_tie_net { net } {
+  set iterms [$net getITerms]
+  if { [llength $iterms] != 1 || [llength [$net getBTerms]] != 0 } {
+    return
+  }
+  set tie [[lindex $iterms 0] getInst]
+  if { ![string match TIELO* [[$tie getMaster] getName]] } {
+    return
+  }
+  eco_disconnect $tie L
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set ::eco_touched [lsearch -all -inline -not -exact $::eco_touched $net]
+  utl::info FLW 995 "tie [$tie getName] and its net [$net getName] left unconnected"
+  odb::dbNet_destroy $net
+}
