@@ -152,6 +152,126 @@ are beside this file.
      - 0
      - 0
      - 5,673
+   * - gather-3
+     - ``588171b``
+     - ``fhs_gather``
+     - final, report as before
+     - -3.4
+     - -4.6
+     - +6.2
+     -
+     - 0
+     - 7,225
+   * - gather-so3
+     - ``588171b``, gather-3's layout
+     - ``fhs_gather``
+     - sign-off, slack only
+     - +32.3
+     - 0
+     - +4.5
+     -
+     -
+     - 7,225
+   * - top-5
+     - ``588171b``
+     - ``fhs_top``
+     - final, report as before
+     - +10.3
+     - 0
+     - -2.2
+     - 0
+     - 0
+     - 5,673
+   * - top-5r
+     - top-5's layout, final timing in OpenROAD
+     - ``fhs_top``
+     - final report
+     - +13.8
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 5,673
+   * - top-so2
+     - ``588171b``, top-5's layout
+     - ``fhs_top``
+     - sign-off, slack only
+     - +13.8
+     - 0
+     - +2.9
+     -
+     -
+     - 5,673
+   * - slice-3
+     - ``588171b``, final timing in OpenROAD
+     - ``fhs_slice``
+     - final
+     - +57.6
+     - 0
+     - +3.5
+     - 3.1% of the die
+     - 0
+     - 1,475
+   * - slice-so3
+     - slice-3's layout
+     - ``fhs_slice``
+     - sign-off, slack only
+     - +57.6
+     - 0
+     - +3.5
+     -
+     -
+     - 1,475
+   * - gather-4
+     - outline from gather's area, final timing in OpenROAD
+     - ``fhs_gather``
+     - final
+     - +19.3
+     - 0
+     - +6.2
+     - 2.8% of the die
+     - 0
+     - 7,194
+   * - gather-so4
+     - gather-4's layout
+     - ``fhs_gather``
+     - sign-off, slack only
+     - +19.3
+     - 0
+     - +6.2
+     -
+     -
+     - 7,194
+   * - top-6
+     - gather-4's views, final timing in OpenROAD
+     - ``fhs_top``
+     - final
+     - +21.7
+     - 0
+     - -4.4 (TNS -21.1)
+     - 0
+     - 0
+     - 5,615
+   * - top-so3
+     - top-6's layout
+     - ``fhs_top``
+     - sign-off, slack only
+     - +21.7
+     - 0
+     - -4.4
+     -
+     -
+     - 5,615
+   * - top-hm30
+     - top-6 with ``HOLD_SLACK_MARGIN = 30``, a trial
+     - ``fhs_top``
+     - final
+     - +2.9
+     - 0
+     - -3.9
+     - 0
+     - 0
+     - 6,202
 
 top-4's flat timing across the levels misses by 10.3 ps at the slow corner,
 and the flow's final report, which loads both corners in one session, shows
@@ -159,3 +279,10 @@ and the flow's final report, which loads both corners in one session, shows
 stage; at global route it reads +13.8 ps and sign-off's extraction +32 ps on
 the same layout. ``signoff.csv`` holds the figures of the last whole
 sign-off run of each level, written with ``--record``; the top's is top-so1's second run.
+
+The final report now times the final layout as sign-off does, in OpenROAD
+with OpenRCX parasitics and one session a mode and corner
+(``final_timing.rst``). It agrees with sign-off's slack check on every level:
+top-5r with top-so2, slice-3 with slice-so3, gather-4 with gather-so4 and
+top-6 with top-so3. Gather's outline follows its own area from gather-4 on
+(``gather_outline.rst``).

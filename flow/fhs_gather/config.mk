@@ -4,8 +4,11 @@ export DESIGN_NAME = fhs_gather
 export LEVEL_MACROS = fakeram_256x64
 
 # OUTLINE
-export DIE_AREA = 0 0 272.32 44.28
-export CORE_AREA = 1.08 1.08 271.24 43.2
+# The core starts at the specification's 62%, as low as the vector stores
+# and as wide as its synthesized area then needs (outline.tcl), so the
+# outline follows gather's own content and not the slices above it.
+export START_UTILIZATION = 0.62
+export CORE_MARGIN = 1.08
 
 # POWER GRID
 export PDN_M5_PITCH = 1.35
@@ -25,3 +28,6 @@ include $(FLOW_DIR)/common/place.mk
 include $(FLOW_DIR)/common/cts.mk
 include $(FLOW_DIR)/common/route.mk
 include $(FLOW_DIR)/common/final.mk
+
+# after floorplan.mk, whose hook the outline script sources
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/fhs_gather/outline.tcl
