@@ -321,10 +321,10 @@ module fhs_top #(
   );
 
   // SLICES
+  // The partitions are hardened at their default LANES, which must equal this
+  // one. A hardened block takes no parameter from its parent.
 
-  fhs_slice #(
-    .LANES (LANES)
-  ) u_slice0 (
+  fhs_slice u_slice0 (
     .clk       (clk),
     .rst_n     (partition_reset_n),
     .scan_en   (scan_en),
@@ -345,9 +345,7 @@ module fhs_top #(
     .st_ready  (st_ready[0])
   );
 
-  fhs_slice #(
-    .LANES (LANES)
-  ) u_slice1 (
+  fhs_slice u_slice1 (
     .clk       (clk),
     .rst_n     (partition_reset_n),
     .scan_en   (scan_en),
@@ -368,9 +366,7 @@ module fhs_top #(
     .st_ready  (st_ready[1])
   );
 
-  fhs_slice #(
-    .LANES (LANES)
-  ) u_slice2 (
+  fhs_slice u_slice2 (
     .clk       (clk),
     .rst_n     (partition_reset_n),
     .scan_en   (scan_en),
@@ -391,9 +387,7 @@ module fhs_top #(
     .st_ready  (st_ready[2])
   );
 
-  fhs_slice #(
-    .LANES (LANES)
-  ) u_slice3 (
+  fhs_slice u_slice3 (
     .clk       (clk),
     .rst_n     (partition_reset_n),
     .scan_en   (scan_en),
@@ -416,9 +410,7 @@ module fhs_top #(
 
   // GATHER
 
-  fhs_gather #(
-    .LANES (LANES)
-  ) u_gather (
+  fhs_gather u_gather (
     .clk            (clk),
     .rst_n          (partition_reset_n),
     .scan_en        (scan_en),
