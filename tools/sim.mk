@@ -40,8 +40,18 @@ sim-bench: $(SIM_OUT)/verilator/fhs_tb
 # LANES 8, built in its own folder
 SIM_LANES8_RUNS := +test=workload +test=formats +test=widths +test=race +test=cache
 
-$(SIM_OUT)/lanes8/fhs_tb: $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
+# The partitions take no parameter from the top, since they are hardened at
+# their default, so the 8-lane build compiles copies of the RTL whose
+# default is 8.
+SIM_LANES8_RTL := $(addprefix $(SIM_OUT)/lanes8/,$(SIM_RTL))
+
+$(SIM_LANES8_RTL): $(SIM_OUT)/lanes8/%: %
+	@mkdir -p $(dir $@)
+	sed 's/parameter LANES = 16/parameter LANES = 8/' $< > $@
+
+$(SIM_OUT)/lanes8/fhs_tb: $(SIM_MODELS) $(SIM_LANES8_RTL) $(SIM_BENCH)
 	@mkdir -p $(SIM_OUT)/lanes8
+	grep -q 'parameter LANES = 8' $(SIM_OUT)/lanes8/rtl/fhs_slice.v
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -GLANES=8 \
 		--top-module fhs_tb --Mdir $(SIM_OUT)/lanes8/obj --build-jobs 4 -o fhs_tb $^
 	cp $(SIM_OUT)/lanes8/obj/fhs_tb $@
