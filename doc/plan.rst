@@ -404,7 +404,7 @@ at 62% utilization. The channels together are about 22,600 um2, so the top's
 2,750 um2 of cells sit at about 12% over them on average. They are dense
 only at the hub and along the spine.
 
-.. list-table:: As built, from the first synthesis of each level
+.. list-table:: As built, from the synthesis of the full-function RTL
    :header-rows: 1
 
    * - region
@@ -413,27 +413,41 @@ only at the hub and along the spine.
      - SRAM area (um2)
      - size (um)
    * - slice
-     - 6,540
-     - 924 at synthesis, 1,475 routed
-     - 6,368
-     - 130.16 x 93.96
+     - 11,525
+     - 1,738 at synthesis, 2,410 routed
+     - 6,235
+     - 130.16 x 102.60
    * - gather
-     - 26,332
-     - 5,609 at synthesis, 7,225 routed
+     - 26,334
+     - 5,253 at synthesis, 7,194 routed
      - 1,404
-     - 272.32 x 44.28
+     - 258.17 x 44.28
    * - top
-     - 26,103
-     - 5,673 routed
+     - 23,021
+     - about 5,550 routed
      -
-     - 314.32 x 267.84 die
+     - die from the partitions' abstracts
 
-The levels synthesize to about 79,000 cells in all (4 x 6,540 + 26,332 +
-26,103), far below the planned 305,000. LANES is already at 16, the largest
-value that the beat format allows, so the design is not resized to the plan's
-count. The slice is SRAM-bound: its width is set by the bank pairs and its
-height by the 62% start. Gather's width follows the two slice columns and
-the spine, and its height the 42 um vector stores, so it starts at 58.8%.
+The levels synthesize to about 95,400 cells in all (4 x 11,525 + 26,334 +
+23,021), far below the planned 305,000. The slice's variable-rate decoder
+roughly doubled its logic, but the decoder is a few thousand gates of
+one-hot selects and adders a row, not the 20,000 cells a slice that a hand
+estimate gave. LANES is at 16, the largest value that meets the rate, so the
+design is not resized to the plan's count, and nothing was added to reach
+it. The slice is SRAM-bound: its width is set by the bank pairs and its
+height by the 62% start, (1,738 + 6,235) / 0.62 = 12,859 um2 of core over
+128.0 um, or 372 rows of 0.27 um.
+
+Gather's outline follows its own content. Its cells and the two vector
+stores take 6,657 um2 at synthesis, so a start at 62% needs a core of about
+10,740 um2. The stores are 42.0 um tall and stand upright, so the core is
+156 rows, 42.12 um high, and its width follows as about 256 um. With the
+1.08 um margin on every side the outline is 258.17 x 44.28 um. The flow
+computes these sizes from the netlist before the floorplan, so a resized
+slice does not resize gather. The two slice columns and the spine are wider
+than gather, so gather stands centred under them with a few um of the top's
+rows on either side, which join the west and east rings. The channel above
+gather stays 12 um, so every channel between partitions is at most 12 um.
 The east ring is 30 um wide, not 12, because it holds the two pixel queues
 (4,096 flops) beside the pixel ports. It is a ring, not a channel between
 partitions, so the 12 um limit does not bind it.
