@@ -21,22 +21,22 @@ fhs_gather,wire_length_um,426965
 fhs_slice,bench_cycles_per_pair,8
 fhs_slice,bench_lanes,16
 fhs_slice,bench_latency_cycles,19
-fhs_slice,bench_steady_from_ns,2877.5
-fhs_slice,bench_steady_to_ns,5287.7
+fhs_slice,bench_steady_from_ns,2957.4
+fhs_slice,bench_steady_to_ns,5367.6
 fhs_slice,bench_tw_cycles_per_write_four_slices,2
 fhs_slice,bench_tw_cycles_per_write_one_slice,8
-fhs_slice,cell_area_um2,1474.75
-fhs_slice,core_area_um2,11748.6
-fhs_slice,die_area_um2,12229.8
+fhs_slice,cell_area_um2,2409.81
+fhs_slice,core_area_um2,12854.3
+fhs_slice,die_area_um2,13354.4
 fhs_slice,excepted_endpoints,0
 fhs_slice,exceptions,4
-fhs_slice,hold_slack_ns,0.003462
+fhs_slice,hold_slack_ns,0.008852
 fhs_slice,period_ns,0.7407
-fhs_slice,power_mw,67.9149
-fhs_slice,setup_slack_ns,0.057637
-fhs_slice,synth_cells,6540
-fhs_slice,timed_endpoints,10154
-fhs_slice,wire_length_um,154617
+fhs_slice,power_mw,68.6578
+fhs_slice,setup_slack_ns,0.022026
+fhs_slice,synth_cells,11519
+fhs_slice,timed_endpoints,11680
+fhs_slice,wire_length_um,194572
 fhs_top,bench_cycles_per_pair,8
 fhs_top,bench_lanes,16
 fhs_top,bench_latency_cycles,19
