@@ -159,7 +159,8 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS, on the M8 and M9 mesh. The
-sources are the chip's bump footprints over the block.
+sources are the chip's bumps over the block, one square array in which VDD
+and VSS alternate along every row and every column.
 
 .. list-table::
    :header-rows: 1
@@ -171,18 +172,33 @@ sources are the chip's bump footprints over the block.
        4 mW)
    * - power of the partitions at the workload (estimate, typical-only SRAM
        models)
-     - 67.9 mW a slice, 31.5 mW for gather, from their sign-off runs
+     - 67.9 mW a slice, 31.5 mW for gather, from their sign-off runs; the
+       grid is sized for 72.6 mW a slice, with its logic at 2.5 times its
+       present size
    * - bump pitch
-     - 36 um on each rail, 16 um footprints, VDD at (18 + 36i, 18 + 36j) um
-       and VSS offset by 18 um in both directions, 112 bumps over the
-       314.3 x 267.8 um block
+     - 35.54 um in x and y, the largest pitch at or under 40 um that puts a
+       bump column on the centre line of each slice column; 18 um footprints
+   * - bump array
+     - 8 columns at x = 41.52 + 35.54i um and 8 rows at y = 9.54 + 35.54j um,
+       VDD where i + j is even and VSS where it is odd, 32 bumps a rail over
+       the 314.3 x 267.8 um block
+   * - supply pins
+     - M9 straps, 2.0 um wide, VSS at x = 1.5 + 6k um and VDD at
+       x = 4.5 + 6k um over the full height; each bump lands on the three
+       straps of its net under its footprint
    * - static IR drop inside the block
      - at most 2.5% a rail from the bumps to every cell (2.0% in the top's
        grid, 0.5% in each partition)
+   * - static IR drop in the top's grid, from the bumps to the partitions'
+       pins (estimate, typical-only SRAM models)
+     - 1.66% on VDD (11.6 mV at gather) and 1.38% on VSS (9.7 mV at a
+       slice) at 0.7 V with the partitions' own powers (sign-off run
+       so-ir4); 2.39% and 1.86% at 0.63 V with the slice at 72.6 mW (the
+       flow's estimate, run top-ir4)
 
-The pitch is derived from the power density over a slice and the drop that
-the kit's mesh gives per unit of pitch. The top's IR run with the workload's
-power confirms it. Until that run passes, the pitch is an estimate.
+The block needs micro-bumps at 40 um or finer. The pitch and the array
+follow the floorplan, so a resized partition moves them; the figures above
+are those of the current outline.
 
 Scan
 ----

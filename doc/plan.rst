@@ -630,15 +630,35 @@ drops add.
      - the bump footprints to the partition pins
 
 A block's own drop is small next to the top's, so the top gets most of the
-share. The top's grid has M7 straps landing on the partitions' M6 pins,
-widened over the SRAM rows, and a mesh on M8 and M9. Its IR check loads each
-partition with its SRAM power plus its logic power from the workload run.
+share.
 
-The supply sources are the footprints of the chip's bumps over the block.
-The pitch follows from the current. With 0.56 A and alternate VDD and VSS
-bumps at 40 um, the block has about 70 bumps, 35 a rail, and each carries
-about 16 mA. The top's IR run then shrinks the pitch until the drop stays
-within 12.6 mV. The integration notes state the pitch that the run confirms.
+We size the top's grid for each partition's current at the workload. A
+slice draws 67.9 mW in its own sign-off run: 42 mW of SRAM power by the
+specification, 22.8 mW that the SRAM models add, and 3.1 mW of logic. With
+its logic at 2.5 times that we take 72.6 mW, or 104 mA at 0.7 V, which is
+6.1 mA on each of its 17 supply pins of a net. Gather draws 31.5 mW (45 mA
+over 8 pins) and the top's own cells 13.5 mW (19 mA), about 480 mA a net in
+all. The drop is checked with each pin's current entering at the pin's
+centre, so the worst path from a pin runs:
+
+* along the 0.288 um M6 pin (1.32 ohm/um) for 0.37 um to a 0.544 um M7
+  strap beside the partition's centre line, 0.49 ohm
+* through 28 V6 cuts, 0.29 ohm
+* up at most 0.57 um of M7 (0.74 ohm/um) to an M8 strap of the same net,
+  0.42 ohm shared by two M8 straps
+* through 42 V7 cuts, 0.20 ohm, and 72 V8 cuts into the M9 mesh, 0.09 ohm
+
+That local stack costs 6 to 7 mV. M8 at 0.49 um every 1.62 um a net and M9
+at 2.0 um every 6 um a net spread the current to the bumps, which adds 4 to
+5 mV. The bumps alternate VDD and VSS in one 35.54 um array whose columns
+stand on the centre lines of the slice columns and of gather, so the two
+nets see the same paths. The earlier grid had its VSS bumps offset from VDD
+by half a pitch and its nearest VSS strap 4.5 um from gather's pin centres,
+so VSS dropped half again as much as VDD. The M7 straps over the partitions
+stand 6 um apart a net under the M9 straps of their net, and 12 um apart
+over the slices' spine strips, which the return wires need. The channels
+keep 0.288 um M7 straps every 8.64 um a net for the top's own rails. The
+integration notes give the bump array and the measured drop.
 
 Scan
 ----

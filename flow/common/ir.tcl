@@ -2,12 +2,18 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE_DB) $::env(STAGE_SDC)
 estimate_parasitics -global_routing
 
-# SRAM POWER
+# MACRO POWER
+# SRAMs at the specification's powers; a level above the partitions gives
+# each hardened partition its power at the workload in PARTITION_POWER_MW.
+set macro_power $::env(SRAM_POWER_MW)
+if { [info exists ::env(PARTITION_POWER_MW)] } {
+  set macro_power [dict merge $macro_power $::env(PARTITION_POWER_MW)]
+}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
-  if { [dict exists $::env(SRAM_POWER_MW) $master] } {
+  if { [dict exists $macro_power $master] } {
     foreach corner {slow fast} {
-      set_pdnsim_inst_power -inst [$inst getName] -power [expr { 1e-3 * [dict get $::env(SRAM_POWER_MW) $master] }] -corner $corner
+      set_pdnsim_inst_power -inst [$inst getName] -power [expr { 1e-3 * [dict get $macro_power $master] }] -corner $corner
     }
   }
 }

@@ -1,40 +1,72 @@
-# Supply bumps over the block: each rail on a square grid of FHS_BUMP_PITCH,
-# the two rails offset by half a pitch in both directions, and only bumps
-# whose footprint lies inside the die. The M9 straps of the grid run under
-# every bump column.
+# Supply bumps over the block: one square array, VDD and VSS alternating in
+# both directions, and only bumps whose footprint lies inside the die. Two
+# arrays offset from each other, each starting at its own corner, left VSS
+# 36 um from the south and west edges against VDD's 18. The drop analysis
+# takes each partition's current in along the partition's centre line, so a
+# bump column stands on the centre line of each slice column: the pitch is
+# the largest at or under FHS_BUMP_PITCH that divides the distance between
+# them, and gather's centre line, midway, gets a column too.
+
+# centre lines of the partitions' supply pins, one a column of slices
+proc fhs_pin_centres {} {
+  set centres {}
+  dict for {name inst} [fhs_partitions] {
+    set pins [[$inst findITerm VDD] getBBox]
+    lappend centres [format %.3f [expr {[ord::dbu_to_microns [expr {[$pins xMin] + [$pins xMax]}]] / 2.0}]]
+  }
+  return [lsort -real -unique $centres]
+}
+
+proc fhs_bump_pitch {} {
+  set centres [fhs_pin_centres]
+  set span [expr {[lindex $centres end] - [lindex $centres 0]}]
+  return [expr {$span / ceil($span / $::env(FHS_BUMP_PITCH))}]
+}
 
 proc fhs_bumps {die_w die_h} {
-  set pitch $::env(FHS_BUMP_PITCH)
+  set pitch [fhs_bump_pitch]
   set half [expr {$::env(FHS_BUMP_SIZE) / 2.0}]
+  set first_x [lindex [fhs_pin_centres] 0]
+  set first_x [expr {$first_x - floor(($first_x - $half) / $pitch) * $pitch}]
+  set rows [expr {int(floor(($die_h - 2 * $half) / $pitch)) + 1}]
+  set first_y [expr {($die_h - ($rows - 1) * $pitch) / 2.0}]
   set bumps {}
-  foreach {net start} [list VDD [expr {$pitch / 2.0}] VSS $pitch] {
-    for {set x $start} {$x + $half <= $die_w} {set x [expr {$x + $pitch}]} {
-      for {set y $start} {$y + $half <= $die_h} {set y [expr {$y + $pitch}]} {
-        lappend bumps [list $net $x $y]
-      }
+  for {set column 0} {$first_x + $column * $pitch + $half <= $die_w} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+      lappend bumps [list $net [expr {$first_x + $column * $pitch}] [expr {$first_y + $row * $pitch}]]
     }
   }
   return $bumps
 }
 
-# M9 strap pitch and the centre of the first VDD strap: three strap pairs a
-# bump pitch, so that a VDD strap lies under each VDD bump column and a VSS
-# strap under each VSS column.
-proc fhs_m9_straps {} {
-  set pitch $::env(FHS_BUMP_PITCH)
-  set strap_pitch [expr {$pitch / 3.0}]
-  set first [expr {fmod($pitch / 2.0, $strap_pitch)}]
-  return [list $strap_pitch $first [expr {$strap_pitch / 2.0}]]
+# Centres of the M9 straps of one net: VSS at FHS_M9_OFFSET and VDD half a
+# pitch further, as the grid lays them.
+proc fhs_m9_centres {net die_w} {
+  set pitch $::env(FHS_M9_PITCH)
+  set first [expr {$::env(FHS_M9_OFFSET) + ($net == "VDD" ? $pitch / 2.0 : 0.0)}]
+  set centres {}
+  for {set x $first} {$x + $::env(FHS_M9_WIDTH) / 2.0 <= $die_w} {set x [expr {$x + $pitch}]} {
+    lappend centres $x
+  }
+  return $centres
 }
 
-# Feed points for sign-off: three along the M9 strap under each footprint
+# Feed points for sign-off: three along each M9 strap of the bump's net that
+# runs under its footprint
 proc fhs_write_sources {die_w die_h file_name} {
-  set step [expr {$::env(FHS_BUMP_SIZE) * 3.0 / 8.0}]
+  set half [expr {$::env(FHS_BUMP_SIZE) / 2.0}]
+  set step [expr {$half * 0.75}]
   set points [dict create VDD {} VSS {}]
   foreach bump [fhs_bumps $die_w $die_h] {
     lassign $bump net x y
-    foreach dy [list [expr {-$step}] 0 $step] {
-      dict lappend points $net [format {["M9", %.3f, %.3f]} $x [expr {$y + $dy}]]
+    foreach strap [fhs_m9_centres $net $die_w] {
+      if { abs($strap - $x) > $half } {
+        continue
+      }
+      foreach dy [list [expr {-$step}] 0 $step] {
+        dict lappend points $net [format {["M9", %.3f, %.3f]} $strap [expr {$y + $dy}]]
+      }
     }
   }
   set out [open $file_name w]
@@ -43,5 +75,6 @@ proc fhs_write_sources {die_w die_h file_name} {
     puts $out "$net = \[[join [dict get $points $net] {, }]\]"
   }
   close $out
-  utl::info FLW 30 "Supply sources for [llength [fhs_bumps $die_w $die_h]] bumps written to $file_name."
+  utl::info FLW 30 [format "Supply sources for %d bumps at a %.3f um pitch written to %s." \
+    [llength [fhs_bumps $die_w $die_h]] [fhs_bump_pitch] $file_name]
 }

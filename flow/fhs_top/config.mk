@@ -40,28 +40,52 @@ export MACRO_ROWS_HALO_Y = 0.54
 export MACRO_PLACE_HALO = 0.5 0.5
 
 # POWER GRID
-# M7 straps in the channels, and over the slices only across their SRAM
-# band, which is measured from the slice's own origin; the 24 um strips that
-# the slices leave free of M6 signals carry no M7 strap, for the returns that
-# jog from the spine. M8 and M9 carry the mesh.
+# M7 straps in the channels for the top's own rails; over the partitions at
+# the M9 pitch under the M9 straps of their own net, and at twice that over
+# the slices' 24 um spine strips, which the returns need. M8 and M9 carry the
+# mesh. Widths, pitches and the bump pitch follow from the partitions'
+# currents as the plan derives them.
 export PDN_TCL = $(FHS_TOP_DIR)/pdn.tcl
 export FHS_SPINE_STRIP = 24
 export FHS_M7_WIDTH = 0.288
-export FHS_M7_SRAM_WIDTH = 0.544
-export FHS_M7_PITCH = 17.28
-export FHS_M7_SRAM_PITCH = 4.32
-export FHS_MESH_WIDTH = 1.6
-export FHS_MESH_PITCH = 10.8
-# supply bumps of each rail 36 um apart, 16 um footprints
-export FHS_BUMP_PITCH = 36
-export FHS_BUMP_SIZE = 16
-export FHS_SLICE_SRAM_BAND = 0 80
+export FHS_M7_PITCH = 8.64
+export FHS_RAIL_REACH = 6
+export FHS_PARTITION_M7_WIDTH = 0.544
+# between the VSS and VDD straps on a partition's centre line; at 0.1 um the
+# grid left the VDD strap out
+export FHS_CENTRE_GAP = 0.2
+export FHS_STRIP_M7_PITCH = 12
+export FHS_M8_WIDTH = 0.49
+export FHS_M8_PITCH = 1.62
+export FHS_M8_OFFSET = 0.5
+export FHS_M9_WIDTH = 2.0
+export FHS_M9_PITCH = 6
+export FHS_M9_OFFSET = 1.5
+# supply bumps at most 40 um apart, VDD and VSS alternating, 18 um
+# footprints, each over three M9 straps of its net
+export FHS_BUMP_PITCH = 40
+export FHS_BUMP_SIZE = 18
 export FHS_BUMPS_TOML = $(LEVEL_BUILD_DIR)/bumps.toml
 export SUPPLY_PIN_LAYER = M9
+
+# DROP ESTIMATE
+# make ir feeds the grid at the bumps and loads each partition with its
+# power at the workload: the slice's own sign-off figure of 67.9 mW plus
+# 4.7 mW for its 3.1 mW of logic at 2.5 times its present size, and
+# gather's 31.5 mW.
+export SUPPLY_LAYER_RC_TCL = $(FHS_TOP_DIR)/layer_rc.tcl
+export IR_SOURCES = $(FHS_BUMPS_TOML)
+export IR_SOURCE_SIZE = 1.0
+export PARTITION_POWER_MW = fhs_slice 72.6 fhs_gather 31.5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.75
 export FHS_PIXEL_LANE = 6
+# Spare groups only in the channels and rings, in blocks of rows no wider
+# than a third of a channel; the hub group holds two copies of the unit.
+export SPARE_SITES_TCL = $(FHS_TOP_DIR)/spare_sites.tcl
+export SPARE_GROUP_WIDTH = 4
+export SPARE_HUB_COPIES = 2
 export PRE_GLOBAL_PLACE_TCL = $(FHS_TOP_DIR)/bit_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(FHS_TOP_DIR)/global_place_after.tcl
 export POST_DETAIL_PLACE_TCL = $(FHS_TOP_DIR)/place_repair.tcl
@@ -88,6 +112,8 @@ export HOLD_SLACK_MARGIN = 20
 # large drive keep its insertion delay inside the specification's 640 ps.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 \
 	-buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
+# setup slack at the slow corner kept on the arbiter's grant for A1
+export FHS_GRANT_RESERVE = 60
 export FHS_PARTITION_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export FHS_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 
@@ -96,6 +122,7 @@ export FHS_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(FHS_TOP_DIR)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FHS_TOP_DIR)/global_route_hold.tcl
 # The repair after global routing buffered nets that met their limits
 # narrowly, 122,677 buffers, until the rows overflowed; timing is repaired
 # once, after the clock tree.

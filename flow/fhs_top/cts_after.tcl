@@ -262,5 +262,29 @@ utl::info FLW 73 [format "clock arrival after %d delay buffers: top registers %.
 report_clock_latency -clock clk -include_internal_latency
 global_connect
 
+# GRANT RESERVE
+# The grant must keep FHS_GRANT_RESERVE of setup slack at the slow corner for
+# the A1 spare flop that takes the place of the priority tie. The gates that
+# the tie drives, through its inverter, carry the grant; paths through them
+# get a max delay that much under the period, so that setup repair leaves the
+# reserve and hold repair does not take it. The sign-off constraints keep the
+# plain period.
+set tie [get_cells -hierarchical *u_priority*]
+if { [llength $tie] != 1 } {
+  utl::error FLW 76 "Expected one priority tie cell, found [llength $tie]."
+}
+set grant_pins {}
+set tie_net [get_nets -of_objects [get_pins -of_objects $tie -filter "direction == output"]]
+foreach load [get_pins -of_objects $tie_net -filter "direction == input"] {
+  set inverted [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]]
+  foreach gate_input [get_pins -of_objects $inverted -filter "direction == input"] {
+    lappend grant_pins {*}[get_pins -of_objects [get_cells -of_objects $gate_input] -filter "direction == output"]
+  }
+}
+set period [get_property [get_clocks clk] period]
+set_max_delay [expr {$period - $::env(FHS_GRANT_RESERVE)}] -through $grant_pins
+utl::info FLW 77 "Grant reserve of $::env(FHS_GRANT_RESERVE) ps through [llength $grant_pins] gates: [lmap pin $grant_pins {get_full_name $pin}]"
+
 # The rest as in a partition: timing repair with the tree in place
 source [file join $::env(FHS_TOP_DIR) .. common cts_after.tcl]
+report_checks -through $grant_pins -path_delay max -format end

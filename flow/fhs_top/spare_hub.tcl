@@ -1,6 +1,8 @@
 # One more spare group where the spine crosses the middle channel, inside
 # the arbiter's cluster, so that a change to the grant finds its flop and
-# gates beside the hub. It repeats the grid groups' cells and ties.
+# gates beside the hub. It holds SPARE_HUB_COPIES copies of the unit, so
+# that the A1 arbitration change (a flop, and its XOR from an AO22 and
+# inverters) fits in this group alone.
 source $::env(FHS_TOP_DIR)/geometry.tcl
 global fhs
 fhs_geometry
@@ -13,7 +15,7 @@ set tie [odb::dbInst_create $block $tie_master spare_hub_tie]
 set tie_net [odb::dbNet_create $block spare_hub_low]
 [$tie findITerm L] connect $tie_net
 set members [list $tie]
-for {set copy 0} {$copy < $copies} {incr copy} {
+for {set copy 0} {$copy < $::env(SPARE_HUB_COPIES)} {incr copy} {
   foreach kind $unit {
     set inst [odb::dbInst_create $block [$db findMaster ${kind}_ASAP7_75t_$flavor] spare_hub_${kind}_$copy]
     foreach iterm [$inst getITerms] {
