@@ -98,13 +98,14 @@ stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan; the chains rewire the partitions' scan inputs, which the RTL ties low"
 
 # SUPPLY
-# Bumps of each rail on a 36 um square pitch over the block, the two rails
-# offset by half a pitch, three feed points along the M9 strap under each
-# 16 um bump footprint. The power grid script writes these sources from the
-# die size (FHS_BUMPS_TOML); the M9 straps run under every bump column.
+# One bump array at 35.54 um with VDD and VSS alternating, its columns on
+# the centre lines of the slice columns and of gather, three feed points
+# along the M9 straps of the bump's net under each 18 um footprint. The
+# sources below are generated: the power grid script writes them from the
+# die, and make bump-sources copies them here.
 [power]
 mode = "func"
 
 [power.sources]
-VDD = [["M9", 18.000, 12.000], ["M9", 18.000, 18.000], ["M9", 18.000, 24.000], ["M9", 18.000, 48.000], ["M9", 18.000, 54.000], ["M9", 18.000, 60.000], ["M9", 18.000, 84.000], ["M9", 18.000, 90.000], ["M9", 18.000, 96.000], ["M9", 18.000, 120.000], ["M9", 18.000, 126.000], ["M9", 18.000, 132.000], ["M9", 18.000, 156.000], ["M9", 18.000, 162.000], ["M9", 18.000, 168.000], ["M9", 18.000, 192.000], ["M9", 18.000, 198.000], ["M9", 18.000, 204.000], ["M9", 18.000, 228.000], ["M9", 18.000, 234.000], ["M9", 18.000, 240.000], ["M9", 54.000, 12.000], ["M9", 54.000, 18.000], ["M9", 54.000, 24.000], ["M9", 54.000, 48.000], ["M9", 54.000, 54.000], ["M9", 54.000, 60.000], ["M9", 54.000, 84.000], ["M9", 54.000, 90.000], ["M9", 54.000, 96.000], ["M9", 54.000, 120.000], ["M9", 54.000, 126.000], ["M9", 54.000, 132.000], ["M9", 54.000, 156.000], ["M9", 54.000, 162.000], ["M9", 54.000, 168.000], ["M9", 54.000, 192.000], ["M9", 54.000, 198.000], ["M9", 54.000, 204.000], ["M9", 54.000, 228.000], ["M9", 54.000, 234.000], ["M9", 54.000, 240.000], ["M9", 90.000, 12.000], ["M9", 90.000, 18.000], ["M9", 90.000, 24.000], ["M9", 90.000, 48.000], ["M9", 90.000, 54.000], ["M9", 90.000, 60.000], ["M9", 90.000, 84.000], ["M9", 90.000, 90.000], ["M9", 90.000, 96.000], ["M9", 90.000, 120.000], ["M9", 90.000, 126.000], ["M9", 90.000, 132.000], ["M9", 90.000, 156.000], ["M9", 90.000, 162.000], ["M9", 90.000, 168.000], ["M9", 90.000, 192.000], ["M9", 90.000, 198.000], ["M9", 90.000, 204.000], ["M9", 90.000, 228.000], ["M9", 90.000, 234.000], ["M9", 90.000, 240.000], ["M9", 126.000, 12.000], ["M9", 126.000, 18.000], ["M9", 126.000, 24.000], ["M9", 126.000, 48.000], ["M9", 126.000, 54.000], ["M9", 126.000, 60.000], ["M9", 126.000, 84.000], ["M9", 126.000, 90.000], ["M9", 126.000, 96.000], ["M9", 126.000, 120.000], ["M9", 126.000, 126.000], ["M9", 126.000, 132.000], ["M9", 126.000, 156.000], ["M9", 126.000, 162.000], ["M9", 126.000, 168.000], ["M9", 126.000, 192.000], ["M9", 126.000, 198.000], ["M9", 126.000, 204.000], ["M9", 126.000, 228.000], ["M9", 126.000, 234.000], ["M9", 126.000, 240.000], ["M9", 162.000, 12.000], ["M9", 162.000, 18.000], ["M9", 162.000, 24.000], ["M9", 162.000, 48.000], ["M9", 162.000, 54.000], ["M9", 162.000, 60.000], ["M9", 162.000, 84.000], ["M9", 162.000, 90.000], ["M9", 162.000, 96.000], ["M9", 162.000, 120.000], ["M9", 162.000, 126.000], ["M9", 162.000, 132.000], ["M9", 162.000, 156.000], ["M9", 162.000, 162.000], ["M9", 162.000, 168.000], ["M9", 162.000, 192.000], ["M9", 162.000, 198.000], ["M9", 162.000, 204.000], ["M9", 162.000, 228.000], ["M9", 162.000, 234.000], ["M9", 162.000, 240.000], ["M9", 198.000, 12.000], ["M9", 198.000, 18.000], ["M9", 198.000, 24.000], ["M9", 198.000, 48.000], ["M9", 198.000, 54.000], ["M9", 198.000, 60.000], ["M9", 198.000, 84.000], ["M9", 198.000, 90.000], ["M9", 198.000, 96.000], ["M9", 198.000, 120.000], ["M9", 198.000, 126.000], ["M9", 198.000, 132.000], ["M9", 198.000, 156.000], ["M9", 198.000, 162.000], ["M9", 198.000, 168.000], ["M9", 198.000, 192.000], ["M9", 198.000, 198.000], ["M9", 198.000, 204.000], ["M9", 198.000, 228.000], ["M9", 198.000, 234.000], ["M9", 198.000, 240.000], ["M9", 234.000, 12.000], ["M9", 234.000, 18.000], ["M9", 234.000, 24.000], ["M9", 234.000, 48.000], ["M9", 234.000, 54.000], ["M9", 234.000, 60.000], ["M9", 234.000, 84.000], ["M9", 234.000, 90.000], ["M9", 234.000, 96.000], ["M9", 234.000, 120.000], ["M9", 234.000, 126.000], ["M9", 234.000, 132.000], ["M9", 234.000, 156.000], ["M9", 234.000, 162.000], ["M9", 234.000, 168.000], ["M9", 234.000, 192.000], ["M9", 234.000, 198.000], ["M9", 234.000, 204.000], ["M9", 234.000, 228.000], ["M9", 234.000, 234.000], ["M9", 234.000, 240.000], ["M9", 270.000, 12.000], ["M9", 270.000, 18.000], ["M9", 270.000, 24.000], ["M9", 270.000, 48.000], ["M9", 270.000, 54.000], ["M9", 270.000, 60.000], ["M9", 270.000, 84.000], ["M9", 270.000, 90.000], ["M9", 270.000, 96.000], ["M9", 270.000, 120.000], ["M9", 270.000, 126.000], ["M9", 270.000, 132.000], ["M9", 270.000, 156.000], ["M9", 270.000, 162.000], ["M9", 270.000, 168.000], ["M9", 270.000, 192.000], ["M9", 270.000, 198.000], ["M9", 270.000, 204.000], ["M9", 270.000, 228.000], ["M9", 270.000, 234.000], ["M9", 270.000, 240.000], ["M9", 306.000, 12.000], ["M9", 306.000, 18.000], ["M9", 306.000, 24.000], ["M9", 306.000, 48.000], ["M9", 306.000, 54.000], ["M9", 306.000, 60.000], ["M9", 306.000, 84.000], ["M9", 306.000, 90.000], ["M9", 306.000, 96.000], ["M9", 306.000, 120.000], ["M9", 306.000, 126.000], ["M9", 306.000, 132.000], ["M9", 306.000, 156.000], ["M9", 306.000, 162.000], ["M9", 306.000, 168.000], ["M9", 306.000, 192.000], ["M9", 306.000, 198.000], ["M9", 306.000, 204.000], ["M9", 306.000, 228.000], ["M9", 306.000, 234.000], ["M9", 306.000, 240.000]]
-VSS = [["M9", 36.000, 30.000], ["M9", 36.000, 36.000], ["M9", 36.000, 42.000], ["M9", 36.000, 66.000], ["M9", 36.000, 72.000], ["M9", 36.000, 78.000], ["M9", 36.000, 102.000], ["M9", 36.000, 108.000], ["M9", 36.000, 114.000], ["M9", 36.000, 138.000], ["M9", 36.000, 144.000], ["M9", 36.000, 150.000], ["M9", 36.000, 174.000], ["M9", 36.000, 180.000], ["M9", 36.000, 186.000], ["M9", 36.000, 210.000], ["M9", 36.000, 216.000], ["M9", 36.000, 222.000], ["M9", 36.000, 246.000], ["M9", 36.000, 252.000], ["M9", 36.000, 258.000], ["M9", 72.000, 30.000], ["M9", 72.000, 36.000], ["M9", 72.000, 42.000], ["M9", 72.000, 66.000], ["M9", 72.000, 72.000], ["M9", 72.000, 78.000], ["M9", 72.000, 102.000], ["M9", 72.000, 108.000], ["M9", 72.000, 114.000], ["M9", 72.000, 138.000], ["M9", 72.000, 144.000], ["M9", 72.000, 150.000], ["M9", 72.000, 174.000], ["M9", 72.000, 180.000], ["M9", 72.000, 186.000], ["M9", 72.000, 210.000], ["M9", 72.000, 216.000], ["M9", 72.000, 222.000], ["M9", 72.000, 246.000], ["M9", 72.000, 252.000], ["M9", 72.000, 258.000], ["M9", 108.000, 30.000], ["M9", 108.000, 36.000], ["M9", 108.000, 42.000], ["M9", 108.000, 66.000], ["M9", 108.000, 72.000], ["M9", 108.000, 78.000], ["M9", 108.000, 102.000], ["M9", 108.000, 108.000], ["M9", 108.000, 114.000], ["M9", 108.000, 138.000], ["M9", 108.000, 144.000], ["M9", 108.000, 150.000], ["M9", 108.000, 174.000], ["M9", 108.000, 180.000], ["M9", 108.000, 186.000], ["M9", 108.000, 210.000], ["M9", 108.000, 216.000], ["M9", 108.000, 222.000], ["M9", 108.000, 246.000], ["M9", 108.000, 252.000], ["M9", 108.000, 258.000], ["M9", 144.000, 30.000], ["M9", 144.000, 36.000], ["M9", 144.000, 42.000], ["M9", 144.000, 66.000], ["M9", 144.000, 72.000], ["M9", 144.000, 78.000], ["M9", 144.000, 102.000], ["M9", 144.000, 108.000], ["M9", 144.000, 114.000], ["M9", 144.000, 138.000], ["M9", 144.000, 144.000], ["M9", 144.000, 150.000], ["M9", 144.000, 174.000], ["M9", 144.000, 180.000], ["M9", 144.000, 186.000], ["M9", 144.000, 210.000], ["M9", 144.000, 216.000], ["M9", 144.000, 222.000], ["M9", 144.000, 246.000], ["M9", 144.000, 252.000], ["M9", 144.000, 258.000], ["M9", 180.000, 30.000], ["M9", 180.000, 36.000], ["M9", 180.000, 42.000], ["M9", 180.000, 66.000], ["M9", 180.000, 72.000], ["M9", 180.000, 78.000], ["M9", 180.000, 102.000], ["M9", 180.000, 108.000], ["M9", 180.000, 114.000], ["M9", 180.000, 138.000], ["M9", 180.000, 144.000], ["M9", 180.000, 150.000], ["M9", 180.000, 174.000], ["M9", 180.000, 180.000], ["M9", 180.000, 186.000], ["M9", 180.000, 210.000], ["M9", 180.000, 216.000], ["M9", 180.000, 222.000], ["M9", 180.000, 246.000], ["M9", 180.000, 252.000], ["M9", 180.000, 258.000], ["M9", 216.000, 30.000], ["M9", 216.000, 36.000], ["M9", 216.000, 42.000], ["M9", 216.000, 66.000], ["M9", 216.000, 72.000], ["M9", 216.000, 78.000], ["M9", 216.000, 102.000], ["M9", 216.000, 108.000], ["M9", 216.000, 114.000], ["M9", 216.000, 138.000], ["M9", 216.000, 144.000], ["M9", 216.000, 150.000], ["M9", 216.000, 174.000], ["M9", 216.000, 180.000], ["M9", 216.000, 186.000], ["M9", 216.000, 210.000], ["M9", 216.000, 216.000], ["M9", 216.000, 222.000], ["M9", 216.000, 246.000], ["M9", 216.000, 252.000], ["M9", 216.000, 258.000], ["M9", 252.000, 30.000], ["M9", 252.000, 36.000], ["M9", 252.000, 42.000], ["M9", 252.000, 66.000], ["M9", 252.000, 72.000], ["M9", 252.000, 78.000], ["M9", 252.000, 102.000], ["M9", 252.000, 108.000], ["M9", 252.000, 114.000], ["M9", 252.000, 138.000], ["M9", 252.000, 144.000], ["M9", 252.000, 150.000], ["M9", 252.000, 174.000], ["M9", 252.000, 180.000], ["M9", 252.000, 186.000], ["M9", 252.000, 210.000], ["M9", 252.000, 216.000], ["M9", 252.000, 222.000], ["M9", 252.000, 246.000], ["M9", 252.000, 252.000], ["M9", 252.000, 258.000], ["M9", 288.000, 30.000], ["M9", 288.000, 36.000], ["M9", 288.000, 42.000], ["M9", 288.000, 66.000], ["M9", 288.000, 72.000], ["M9", 288.000, 78.000], ["M9", 288.000, 102.000], ["M9", 288.000, 108.000], ["M9", 288.000, 114.000], ["M9", 288.000, 138.000], ["M9", 288.000, 144.000], ["M9", 288.000, 150.000], ["M9", 288.000, 174.000], ["M9", 288.000, 180.000], ["M9", 288.000, 186.000], ["M9", 288.000, 210.000], ["M9", 288.000, 216.000], ["M9", 288.000, 222.000], ["M9", 288.000, 246.000], ["M9", 288.000, 252.000], ["M9", 288.000, 258.000]]
+VDD = [["M9", 34.500, 11.432], ["M9", 34.500, 18.182], ["M9", 34.500, 24.932], ["M9", 40.500, 11.432], ["M9", 40.500, 18.182], ["M9", 40.500, 24.932], ["M9", 46.500, 11.432], ["M9", 46.500, 18.182], ["M9", 46.500, 24.932], ["M9", 34.500, 82.505], ["M9", 34.500, 89.255], ["M9", 34.500, 96.005], ["M9", 40.500, 82.505], ["M9", 40.500, 89.255], ["M9", 40.500, 96.005], ["M9", 46.500, 82.505], ["M9", 46.500, 89.255], ["M9", 46.500, 96.005], ["M9", 34.500, 153.578], ["M9", 34.500, 160.328], ["M9", 34.500, 167.078], ["M9", 40.500, 153.578], ["M9", 40.500, 160.328], ["M9", 40.500, 167.078], ["M9", 46.500, 153.578], ["M9", 46.500, 160.328], ["M9", 46.500, 167.078], ["M9", 34.500, 224.651], ["M9", 34.500, 231.401], ["M9", 34.500, 238.151], ["M9", 40.500, 224.651], ["M9", 40.500, 231.401], ["M9", 40.500, 238.151], ["M9", 46.500, 224.651], ["M9", 46.500, 231.401], ["M9", 46.500, 238.151], ["M9", 70.500, 46.969], ["M9", 70.500, 53.719], ["M9", 70.500, 60.469], ["M9", 76.500, 46.969], ["M9", 76.500, 53.719], ["M9", 76.500, 60.469], ["M9", 82.500, 46.969], ["M9", 82.500, 53.719], ["M9", 82.500, 60.469], ["M9", 70.500, 118.042], ["M9", 70.500, 124.792], ["M9", 70.500, 131.542], ["M9", 76.500, 118.042], ["M9", 76.500, 124.792], ["M9", 76.500, 131.542], ["M9", 82.500, 118.042], ["M9", 82.500, 124.792], ["M9", 82.500, 131.542], ["M9", 70.500, 189.115], ["M9", 70.500, 195.865], ["M9", 70.500, 202.615], ["M9", 76.500, 189.115], ["M9", 76.500, 195.865], ["M9", 76.500, 202.615], ["M9", 82.500, 189.115], ["M9", 82.500, 195.865], ["M9", 82.500, 202.615], ["M9", 70.500, 260.188], ["M9", 70.500, 266.938], ["M9", 70.500, 273.688], ["M9", 76.500, 260.188], ["M9", 76.500, 266.938], ["M9", 76.500, 273.688], ["M9", 82.500, 260.188], ["M9", 82.500, 266.938], ["M9", 82.500, 273.688], ["M9", 106.500, 11.432], ["M9", 106.500, 18.182], ["M9", 106.500, 24.932], ["M9", 112.500, 11.432], ["M9", 112.500, 18.182], ["M9", 112.500, 24.932], ["M9", 118.500, 11.432], ["M9", 118.500, 18.182], ["M9", 118.500, 24.932], ["M9", 106.500, 82.505], ["M9", 106.500, 89.255], ["M9", 106.500, 96.005], ["M9", 112.500, 82.505], ["M9", 112.500, 89.255], ["M9", 112.500, 96.005], ["M9", 118.500, 82.505], ["M9", 118.500, 89.255], ["M9", 118.500, 96.005], ["M9", 106.500, 153.578], ["M9", 106.500, 160.328], ["M9", 106.500, 167.078], ["M9", 112.500, 153.578], ["M9", 112.500, 160.328], ["M9", 112.500, 167.078], ["M9", 118.500, 153.578], ["M9", 118.500, 160.328], ["M9", 118.500, 167.078], ["M9", 106.500, 224.651], ["M9", 106.500, 231.401], ["M9", 106.500, 238.151], ["M9", 112.500, 224.651], ["M9", 112.500, 231.401], ["M9", 112.500, 238.151], ["M9", 118.500, 224.651], ["M9", 118.500, 231.401], ["M9", 118.500, 238.151], ["M9", 142.500, 46.969], ["M9", 142.500, 53.719], ["M9", 142.500, 60.469], ["M9", 148.500, 46.969], ["M9", 148.500, 53.719], ["M9", 148.500, 60.469], ["M9", 154.500, 46.969], ["M9", 154.500, 53.719], ["M9", 154.500, 60.469], ["M9", 142.500, 118.042], ["M9", 142.500, 124.792], ["M9", 142.500, 131.542], ["M9", 148.500, 118.042], ["M9", 148.500, 124.792], ["M9", 148.500, 131.542], ["M9", 154.500, 118.042], ["M9", 154.500, 124.792], ["M9", 154.500, 131.542], ["M9", 142.500, 189.115], ["M9", 142.500, 195.865], ["M9", 142.500, 202.615], ["M9", 148.500, 189.115], ["M9", 148.500, 195.865], ["M9", 148.500, 202.615], ["M9", 154.500, 189.115], ["M9", 154.500, 195.865], ["M9", 154.500, 202.615], ["M9", 142.500, 260.188], ["M9", 142.500, 266.938], ["M9", 142.500, 273.688], ["M9", 148.500, 260.188], ["M9", 148.500, 266.938], ["M9", 148.500, 273.688], ["M9", 154.500, 260.188], ["M9", 154.500, 266.938], ["M9", 154.500, 273.688], ["M9", 178.500, 11.432], ["M9", 178.500, 18.182], ["M9", 178.500, 24.932], ["M9", 184.500, 11.432], ["M9", 184.500, 18.182], ["M9", 184.500, 24.932], ["M9", 190.500, 11.432], ["M9", 190.500, 18.182], ["M9", 190.500, 24.932], ["M9", 178.500, 82.505], ["M9", 178.500, 89.255], ["M9", 178.500, 96.005], ["M9", 184.500, 82.505], ["M9", 184.500, 89.255], ["M9", 184.500, 96.005], ["M9", 190.500, 82.505], ["M9", 190.500, 89.255], ["M9", 190.500, 96.005], ["M9", 178.500, 153.578], ["M9", 178.500, 160.328], ["M9", 178.500, 167.078], ["M9", 184.500, 153.578], ["M9", 184.500, 160.328], ["M9", 184.500, 167.078], ["M9", 190.500, 153.578], ["M9", 190.500, 160.328], ["M9", 190.500, 167.078], ["M9", 178.500, 224.651], ["M9", 178.500, 231.401], ["M9", 178.500, 238.151], ["M9", 184.500, 224.651], ["M9", 184.500, 231.401], ["M9", 184.500, 238.151], ["M9", 190.500, 224.651], ["M9", 190.500, 231.401], ["M9", 190.500, 238.151], ["M9", 214.500, 46.969], ["M9", 214.500, 53.719], ["M9", 214.500, 60.469], ["M9", 220.500, 46.969], ["M9", 220.500, 53.719], ["M9", 220.500, 60.469], ["M9", 226.500, 46.969], ["M9", 226.500, 53.719], ["M9", 226.500, 60.469], ["M9", 214.500, 118.042], ["M9", 214.500, 124.792], ["M9", 214.500, 131.542], ["M9", 220.500, 118.042], ["M9", 220.500, 124.792], ["M9", 220.500, 131.542], ["M9", 226.500, 118.042], ["M9", 226.500, 124.792], ["M9", 226.500, 131.542], ["M9", 214.500, 189.115], ["M9", 214.500, 195.865], ["M9", 214.500, 202.615], ["M9", 220.500, 189.115], ["M9", 220.500, 195.865], ["M9", 220.500, 202.615], ["M9", 226.500, 189.115], ["M9", 226.500, 195.865], ["M9", 226.500, 202.615], ["M9", 214.500, 260.188], ["M9", 214.500, 266.938], ["M9", 214.500, 273.688], ["M9", 220.500, 260.188], ["M9", 220.500, 266.938], ["M9", 220.500, 273.688], ["M9", 226.500, 260.188], ["M9", 226.500, 266.938], ["M9", 226.500, 273.688], ["M9", 250.500, 11.432], ["M9", 250.500, 18.182], ["M9", 250.500, 24.932], ["M9", 256.500, 11.432], ["M9", 256.500, 18.182], ["M9", 256.500, 24.932], ["M9", 262.500, 11.432], ["M9", 262.500, 18.182], ["M9", 262.500, 24.932], ["M9", 250.500, 82.505], ["M9", 250.500, 89.255], ["M9", 250.500, 96.005], ["M9", 256.500, 82.505], ["M9", 256.500, 89.255], ["M9", 256.500, 96.005], ["M9", 262.500, 82.505], ["M9", 262.500, 89.255], ["M9", 262.500, 96.005], ["M9", 250.500, 153.578], ["M9", 250.500, 160.328], ["M9", 250.500, 167.078], ["M9", 256.500, 153.578], ["M9", 256.500, 160.328], ["M9", 256.500, 167.078], ["M9", 262.500, 153.578], ["M9", 262.500, 160.328], ["M9", 262.500, 167.078], ["M9", 250.500, 224.651], ["M9", 250.500, 231.401], ["M9", 250.500, 238.151], ["M9", 256.500, 224.651], ["M9", 256.500, 231.401], ["M9", 256.500, 238.151], ["M9", 262.500, 224.651], ["M9", 262.500, 231.401], ["M9", 262.500, 238.151], ["M9", 286.500, 46.969], ["M9", 286.500, 53.719], ["M9", 286.500, 60.469], ["M9", 292.500, 46.969], ["M9", 292.500, 53.719], ["M9", 292.500, 60.469], ["M9", 298.500, 46.969], ["M9", 298.500, 53.719], ["M9", 298.500, 60.469], ["M9", 286.500, 118.042], ["M9", 286.500, 124.792], ["M9", 286.500, 131.542], ["M9", 292.500, 118.042], ["M9", 292.500, 124.792], ["M9", 292.500, 131.542], ["M9", 298.500, 118.042], ["M9", 298.500, 124.792], ["M9", 298.500, 131.542], ["M9", 286.500, 189.115], ["M9", 286.500, 195.865], ["M9", 286.500, 202.615], ["M9", 292.500, 189.115], ["M9", 292.500, 195.865], ["M9", 292.500, 202.615], ["M9", 298.500, 189.115], ["M9", 298.500, 195.865], ["M9", 298.500, 202.615], ["M9", 286.500, 260.188], ["M9", 286.500, 266.938], ["M9", 286.500, 273.688], ["M9", 292.500, 260.188], ["M9", 292.500, 266.938], ["M9", 292.500, 273.688], ["M9", 298.500, 260.188], ["M9", 298.500, 266.938], ["M9", 298.500, 273.688]]
+VSS = [["M9", 37.500, 46.969], ["M9", 37.500, 53.719], ["M9", 37.500, 60.469], ["M9", 43.500, 46.969], ["M9", 43.500, 53.719], ["M9", 43.500, 60.469], ["M9", 49.500, 46.969], ["M9", 49.500, 53.719], ["M9", 49.500, 60.469], ["M9", 37.500, 118.042], ["M9", 37.500, 124.792], ["M9", 37.500, 131.542], ["M9", 43.500, 118.042], ["M9", 43.500, 124.792], ["M9", 43.500, 131.542], ["M9", 49.500, 118.042], ["M9", 49.500, 124.792], ["M9", 49.500, 131.542], ["M9", 37.500, 189.115], ["M9", 37.500, 195.865], ["M9", 37.500, 202.615], ["M9", 43.500, 189.115], ["M9", 43.500, 195.865], ["M9", 43.500, 202.615], ["M9", 49.500, 189.115], ["M9", 49.500, 195.865], ["M9", 49.500, 202.615], ["M9", 37.500, 260.188], ["M9", 37.500, 266.938], ["M9", 37.500, 273.688], ["M9", 43.500, 260.188], ["M9", 43.500, 266.938], ["M9", 43.500, 273.688], ["M9", 49.500, 260.188], ["M9", 49.500, 266.938], ["M9", 49.500, 273.688], ["M9", 73.500, 11.432], ["M9", 73.500, 18.182], ["M9", 73.500, 24.932], ["M9", 79.500, 11.432], ["M9", 79.500, 18.182], ["M9", 79.500, 24.932], ["M9", 85.500, 11.432], ["M9", 85.500, 18.182], ["M9", 85.500, 24.932], ["M9", 73.500, 82.505], ["M9", 73.500, 89.255], ["M9", 73.500, 96.005], ["M9", 79.500, 82.505], ["M9", 79.500, 89.255], ["M9", 79.500, 96.005], ["M9", 85.500, 82.505], ["M9", 85.500, 89.255], ["M9", 85.500, 96.005], ["M9", 73.500, 153.578], ["M9", 73.500, 160.328], ["M9", 73.500, 167.078], ["M9", 79.500, 153.578], ["M9", 79.500, 160.328], ["M9", 79.500, 167.078], ["M9", 85.500, 153.578], ["M9", 85.500, 160.328], ["M9", 85.500, 167.078], ["M9", 73.500, 224.651], ["M9", 73.500, 231.401], ["M9", 73.500, 238.151], ["M9", 79.500, 224.651], ["M9", 79.500, 231.401], ["M9", 79.500, 238.151], ["M9", 85.500, 224.651], ["M9", 85.500, 231.401], ["M9", 85.500, 238.151], ["M9", 109.500, 46.969], ["M9", 109.500, 53.719], ["M9", 109.500, 60.469], ["M9", 115.500, 46.969], ["M9", 115.500, 53.719], ["M9", 115.500, 60.469], ["M9", 121.500, 46.969], ["M9", 121.500, 53.719], ["M9", 121.500, 60.469], ["M9", 109.500, 118.042], ["M9", 109.500, 124.792], ["M9", 109.500, 131.542], ["M9", 115.500, 118.042], ["M9", 115.500, 124.792], ["M9", 115.500, 131.542], ["M9", 121.500, 118.042], ["M9", 121.500, 124.792], ["M9", 121.500, 131.542], ["M9", 109.500, 189.115], ["M9", 109.500, 195.865], ["M9", 109.500, 202.615], ["M9", 115.500, 189.115], ["M9", 115.500, 195.865], ["M9", 115.500, 202.615], ["M9", 121.500, 189.115], ["M9", 121.500, 195.865], ["M9", 121.500, 202.615], ["M9", 109.500, 260.188], ["M9", 109.500, 266.938], ["M9", 109.500, 273.688], ["M9", 115.500, 260.188], ["M9", 115.500, 266.938], ["M9", 115.500, 273.688], ["M9", 121.500, 260.188], ["M9", 121.500, 266.938], ["M9", 121.500, 273.688], ["M9", 139.500, 11.432], ["M9", 139.500, 18.182], ["M9", 139.500, 24.932], ["M9", 145.500, 11.432], ["M9", 145.500, 18.182], ["M9", 145.500, 24.932], ["M9", 151.500, 11.432], ["M9", 151.500, 18.182], ["M9", 151.500, 24.932], ["M9", 139.500, 82.505], ["M9", 139.500, 89.255], ["M9", 139.500, 96.005], ["M9", 145.500, 82.505], ["M9", 145.500, 89.255], ["M9", 145.500, 96.005], ["M9", 151.500, 82.505], ["M9", 151.500, 89.255], ["M9", 151.500, 96.005], ["M9", 139.500, 153.578], ["M9", 139.500, 160.328], ["M9", 139.500, 167.078], ["M9", 145.500, 153.578], ["M9", 145.500, 160.328], ["M9", 145.500, 167.078], ["M9", 151.500, 153.578], ["M9", 151.500, 160.328], ["M9", 151.500, 167.078], ["M9", 139.500, 224.651], ["M9", 139.500, 231.401], ["M9", 139.500, 238.151], ["M9", 145.500, 224.651], ["M9", 145.500, 231.401], ["M9", 145.500, 238.151], ["M9", 151.500, 224.651], ["M9", 151.500, 231.401], ["M9", 151.500, 238.151], ["M9", 175.500, 46.969], ["M9", 175.500, 53.719], ["M9", 175.500, 60.469], ["M9", 181.500, 46.969], ["M9", 181.500, 53.719], ["M9", 181.500, 60.469], ["M9", 187.500, 46.969], ["M9", 187.500, 53.719], ["M9", 187.500, 60.469], ["M9", 175.500, 118.042], ["M9", 175.500, 124.792], ["M9", 175.500, 131.542], ["M9", 181.500, 118.042], ["M9", 181.500, 124.792], ["M9", 181.500, 131.542], ["M9", 187.500, 118.042], ["M9", 187.500, 124.792], ["M9", 187.500, 131.542], ["M9", 175.500, 189.115], ["M9", 175.500, 195.865], ["M9", 175.500, 202.615], ["M9", 181.500, 189.115], ["M9", 181.500, 195.865], ["M9", 181.500, 202.615], ["M9", 187.500, 189.115], ["M9", 187.500, 195.865], ["M9", 187.500, 202.615], ["M9", 175.500, 260.188], ["M9", 175.500, 266.938], ["M9", 175.500, 273.688], ["M9", 181.500, 260.188], ["M9", 181.500, 266.938], ["M9", 181.500, 273.688], ["M9", 187.500, 260.188], ["M9", 187.500, 266.938], ["M9", 187.500, 273.688], ["M9", 211.500, 11.432], ["M9", 211.500, 18.182], ["M9", 211.500, 24.932], ["M9", 217.500, 11.432], ["M9", 217.500, 18.182], ["M9", 217.500, 24.932], ["M9", 223.500, 11.432], ["M9", 223.500, 18.182], ["M9", 223.500, 24.932], ["M9", 211.500, 82.505], ["M9", 211.500, 89.255], ["M9", 211.500, 96.005], ["M9", 217.500, 82.505], ["M9", 217.500, 89.255], ["M9", 217.500, 96.005], ["M9", 223.500, 82.505], ["M9", 223.500, 89.255], ["M9", 223.500, 96.005], ["M9", 211.500, 153.578], ["M9", 211.500, 160.328], ["M9", 211.500, 167.078], ["M9", 217.500, 153.578], ["M9", 217.500, 160.328], ["M9", 217.500, 167.078], ["M9", 223.500, 153.578], ["M9", 223.500, 160.328], ["M9", 223.500, 167.078], ["M9", 211.500, 224.651], ["M9", 211.500, 231.401], ["M9", 211.500, 238.151], ["M9", 217.500, 224.651], ["M9", 217.500, 231.401], ["M9", 217.500, 238.151], ["M9", 223.500, 224.651], ["M9", 223.500, 231.401], ["M9", 223.500, 238.151], ["M9", 247.500, 46.969], ["M9", 247.500, 53.719], ["M9", 247.500, 60.469], ["M9", 253.500, 46.969], ["M9", 253.500, 53.719], ["M9", 253.500, 60.469], ["M9", 259.500, 46.969], ["M9", 259.500, 53.719], ["M9", 259.500, 60.469], ["M9", 247.500, 118.042], ["M9", 247.500, 124.792], ["M9", 247.500, 131.542], ["M9", 253.500, 118.042], ["M9", 253.500, 124.792], ["M9", 253.500, 131.542], ["M9", 259.500, 118.042], ["M9", 259.500, 124.792], ["M9", 259.500, 131.542], ["M9", 247.500, 189.115], ["M9", 247.500, 195.865], ["M9", 247.500, 202.615], ["M9", 253.500, 189.115], ["M9", 253.500, 195.865], ["M9", 253.500, 202.615], ["M9", 259.500, 189.115], ["M9", 259.500, 195.865], ["M9", 259.500, 202.615], ["M9", 247.500, 260.188], ["M9", 247.500, 266.938], ["M9", 247.500, 273.688], ["M9", 253.500, 260.188], ["M9", 253.500, 266.938], ["M9", 253.500, 273.688], ["M9", 259.500, 260.188], ["M9", 259.500, 266.938], ["M9", 259.500, 273.688], ["M9", 283.500, 11.432], ["M9", 283.500, 18.182], ["M9", 283.500, 24.932], ["M9", 289.500, 11.432], ["M9", 289.500, 18.182], ["M9", 289.500, 24.932], ["M9", 295.500, 11.432], ["M9", 295.500, 18.182], ["M9", 295.500, 24.932], ["M9", 283.500, 82.505], ["M9", 283.500, 89.255], ["M9", 283.500, 96.005], ["M9", 289.500, 82.505], ["M9", 289.500, 89.255], ["M9", 289.500, 96.005], ["M9", 295.500, 82.505], ["M9", 295.500, 89.255], ["M9", 295.500, 96.005], ["M9", 283.500, 153.578], ["M9", 283.500, 160.328], ["M9", 283.500, 167.078], ["M9", 289.500, 153.578], ["M9", 289.500, 160.328], ["M9", 289.500, 167.078], ["M9", 295.500, 153.578], ["M9", 295.500, 160.328], ["M9", 295.500, 167.078], ["M9", 283.500, 224.651], ["M9", 283.500, 231.401], ["M9", 283.500, 238.151], ["M9", 289.500, 224.651], ["M9", 289.500, 231.401], ["M9", 289.500, 238.151], ["M9", 295.500, 224.651], ["M9", 295.500, 231.401], ["M9", 295.500, 238.151]]
