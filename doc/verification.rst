@@ -11,9 +11,10 @@ deltas need given widths, stores them at the smallest count that holds those
 widths unless a run forces a wider width or a larger count, and fills the
 ignored bits of each row at random. Sectors are taken from each slice's pool
 in turn, modulo 1,024, and every tile that holds sectors about to be reused is
-cleared first. The model then decodes each row from the sectors under the
-tag entry that a beat finds, so an expected pixel never comes from the
-encoder. A tag over the fit rule is written absent.
+cleared first. A run can leave a few free groups of four sectors after each
+tile, so that a tile does not always start where the one before it ends. The
+model then decodes each row from the sectors under the tag entry that a beat
+finds, so an expected pixel never comes from the encoder. A tag over the fit rule is written absent.
 
 Runs
 ----
@@ -40,7 +41,8 @@ the two-state simulator, and all twelve also pass in the four-state one.
    * - ``vectors``
      - batches of 1 to 256 in random bursts of forward and backward vectors,
        forward vectors alone within 3 cycles each, random vectors and frame
-       sizes, clamping and ``CLAMPS``
+       sizes over tiles with up to two free sector groups after each, clamping
+       and ``CLAMPS``
    * - ``backpressure``
      - random stalls on both pixel ports; ``CONFLICTS`` stays 0 for pairs in
        different slices while one port stops
@@ -62,7 +64,9 @@ the two-state simulator, and all twelve also pass in the four-state one.
    * - ``formats``
      - every count at every starting row of a beat (blocks at every row
        offset), all 16 straddles of an upper and a lower count, tiles across
-       the end of the pool, on both paths and both slots
+       the end of the pool, on both paths and both slots. The lower tile of
+       a straddle is written first in slot 0 and after one to three free
+       sector groups in slot 1.
    * - ``widths``
      - width 0 and width 8 on each channel alone, width sums at the limit of
        each count (4, 13, 22, 32), tiles stored wider or in more sectors than
@@ -77,7 +81,9 @@ the two-state simulator, and all twelve also pass in the four-state one.
 
 The ``formats`` run checks its own coverage. It fails unless beats started
 at every row of every count and, at 16 lanes, ran from every count into every
-count below.
+count below. It also fails if a tile starts right after the end of the tile
+above it, because a beat across the two would then not show a bank word read
+at the upper tile's address.
 
 While tile writes race the beats (``cache`` and ``race``), the bench keeps
 every state that the store passes through: one a command in ``race``, and

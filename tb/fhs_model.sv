@@ -381,6 +381,7 @@ package fhs_model_pkg;
     tile_t written [$];
     tile_t tiles [$];
     int mix [4];                           // percent of tiles of 4, 8, 12 and 16 sectors
+    int spacing [2];                       // free sector groups after each tile, fewest and most
     int evictions;
     int wraps;                             // tiles across the pool's end
     int written_counts [4];                // tiles written, by count code
@@ -389,6 +390,7 @@ package fhs_model_pkg;
       model = store;
       alloc_next = '{0, 0, 0, 0};
       mix = '{10, 40, 35, 15};
+      spacing = '{0, 0};
       evictions = 0;
       wraps = 0;
       written_counts = '{0, 0, 0, 0};
@@ -559,7 +561,8 @@ package fhs_model_pkg;
       return ((first_b - first_a + SECTORS) % SECTORS) < length_a || ((first_a - first_b + SECTORS) % SECTORS) < length_b;
     endfunction
 
-    // Next sectors of a slice's pool, taken in turn; tiles that hold them are cleared first
+    // Next sectors of a slice's pool, taken in turn or after a few free groups;
+    // tiles that hold them are cleared first
     function int alloc_tile(int slice, int count);
       int pointer;
       pointer = alloc_next[slice];
@@ -582,6 +585,8 @@ package fhs_model_pkg;
       if (pointer + count > SECTORS)
         wraps++;
       alloc_next[slice] = (pointer + count) % SECTORS;
+      if (spacing[1] != 0)
+        alloc_next[slice] = (alloc_next[slice] + 4 * pick(spacing[0], spacing[1])) % SECTORS;
       return pointer;
     endfunction
 

@@ -1278,10 +1278,25 @@ module fhs_tb #(
     set_frame(8, 16);
     // pools start near their end, so that tiles run across it
     stim.alloc_next = '{708, 708, 708, 708};
-    for (int slot = 0; slot < 2; slot++)
-      for (int tx = 0; tx < 8; tx++)
-        for (int ty = 0; ty < 16; ty++)
-          void'(stim.add_tile(slot, tx, ty, 4 * (COUNT_ORDER[(ty + 8 * (tx / 4) + 3 * slot) % 16] + 1)));
+    // A tile below must not start right after the one above, where a beat
+    // across both could read a word of the upper tile unseen. Slot 0 writes
+    // each column upward, so the lower tile comes first, and slot 1 downward
+    // with one to three free groups of four sectors after each tile.
+    for (int slot = 0; slot < 2; slot++) begin
+      stim.spacing = slot ? '{1, 3} : '{0, 0};
+      for (int tx = 0; tx < 8; tx++) begin
+        tile_t column [16];
+        for (int i = 0; i < 16; i++) begin
+          int ty;
+          ty = slot ? i : 15 - i;
+          column[ty] = stim.add_tile(slot, tx, ty, 4 * (COUNT_ORDER[(ty + 8 * (tx / 4) + 3 * slot) % 16] + 1));
+        end
+        for (int ty = 0; ty < 15; ty++)
+          if (column[ty + 1].pointer == (column[ty].pointer + column[ty].count) % SECTORS)
+            fail($sformatf("bench error: tile (%0d, %0d) of slot %0d starts right after the tile above", tx, ty + 1, slot));
+      end
+    end
+    stim.spacing = '{0, 0};
     drain();
     if (stim.evictions != 0 || stim.wraps < 4)
       fail($sformatf("bench error: %0d tiles evicted and %0d across the pool's end", stim.evictions, stim.wraps));
@@ -1807,10 +1822,11 @@ module fhs_tb #(
     for (int gap = 0; gap < 8; gap++)
       forward_alone(gap, 4);
     check_status_and_clamps();
-    // random vectors and frame sizes, clamping
+    // random vectors and frame sizes, clamping, tiles with free groups between them
     width = pick(1, 40);
     height = pick(1, 16);
     stim.restart_pool();
+    stim.spacing = '{0, 2};
     stim.populate(0, 0, 0, width, height);
     stim.populate(1, 0, 0, width, height);
     drain();
