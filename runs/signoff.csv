@@ -2,22 +2,22 @@ name,figure,value
 fhs_gather,bench_cycles_per_pair,8
 fhs_gather,bench_lanes,16
 fhs_gather,bench_latency_cycles,19
-fhs_gather,bench_steady_from_ns,2877.5
-fhs_gather,bench_steady_to_ns,5287.7
+fhs_gather,bench_steady_from_ns,2957.4
+fhs_gather,bench_steady_to_ns,5367.6
 fhs_gather,bench_tw_cycles_per_write_four_slices,2
 fhs_gather,bench_tw_cycles_per_write_one_slice,8
-fhs_gather,cell_area_um2,7224.86
-fhs_gather,core_area_um2,10587.7
-fhs_gather,die_area_um2,12058.3
+fhs_gather,cell_area_um2,7193.7
+fhs_gather,core_area_um2,9994.07
+fhs_gather,die_area_um2,11431.9
 fhs_gather,excepted_endpoints,0
 fhs_gather,exceptions,4
-fhs_gather,hold_slack_ns,0.004509
+fhs_gather,hold_slack_ns,0.006195
 fhs_gather,period_ns,0.7407
-fhs_gather,power_mw,31.4696
-fhs_gather,setup_slack_ns,0.032257
+fhs_gather,power_mw,30.6468
+fhs_gather,setup_slack_ns,0.019295
 fhs_gather,synth_cells,26332
 fhs_gather,timed_endpoints,54446
-fhs_gather,wire_length_um,426965
+fhs_gather,wire_length_um,386926
 fhs_slice,bench_cycles_per_pair,8
 fhs_slice,bench_lanes,16
 fhs_slice,bench_latency_cycles,19
