@@ -25,18 +25,18 @@ fhs_slice,bench_steady_from_ns,2957.4
 fhs_slice,bench_steady_to_ns,5367.6
 fhs_slice,bench_tw_cycles_per_write_four_slices,2
 fhs_slice,bench_tw_cycles_per_write_one_slice,8
-fhs_slice,cell_area_um2,2362.08
-fhs_slice,core_area_um2,13061.6
-fhs_slice,die_area_um2,13565.3
+fhs_slice,cell_area_um2,2409.81
+fhs_slice,core_area_um2,12854.3
+fhs_slice,die_area_um2,13354.4
 fhs_slice,excepted_endpoints,0
 fhs_slice,exceptions,4
-fhs_slice,hold_slack_ns,0.010619
+fhs_slice,hold_slack_ns,0.008852
 fhs_slice,period_ns,0.7407
-fhs_slice,power_mw,68.6989
-fhs_slice,setup_slack_ns,0.031529
+fhs_slice,power_mw,68.6578
+fhs_slice,setup_slack_ns,0.022026
 fhs_slice,synth_cells,11519
 fhs_slice,timed_endpoints,11680
-fhs_slice,wire_length_um,194525
+fhs_slice,wire_length_um,194572
 fhs_top,bench_cycles_per_pair,8
 fhs_top,bench_lanes,16
 fhs_top,bench_latency_cycles,19

@@ -4,8 +4,8 @@ export DESIGN_NAME = fhs_slice
 export LEVEL_MACROS = fakeram_256x128 fakeram7_256x34
 
 # OUTLINE
-export DIE_AREA = 0 0 130.16 104.22
-export CORE_AREA = 1.08 1.08 129.08 103.14
+export DIE_AREA = 0 0 130.16 102.6
+export CORE_AREA = 1.08 1.08 129.08 101.52
 
 # The level above routes over this strip. The spine carries up to 1,024
 # returns at any height, about 650 of them on its own tracks, so M5 and M7
