@@ -272,6 +272,126 @@ are beside this file.
      - 0
      - 0
      - 6,202
+   * - slice-4
+     - ``c945bc1``, full-function RTL
+     - ``fhs_slice``
+     - final
+     - +12.9
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 2,377
+   * - slice-so4
+     - slice-4, layout and timing checks
+     - ``fhs_slice``
+     - sign-off, 20 checks
+     - +22.2
+     - 0
+     - +1.9
+     -
+     - 0
+     - 2,377
+   * - slice-5
+     - ``302d251``, hold margin 12 ps
+     - ``fhs_slice``
+     - final
+     - +17.1
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 2,410
+   * - slice-so5
+     - slice-5
+     - ``fhs_slice``
+     - sign-off, whole, recorded
+     - +22.0
+     - 0
+     - +8.9
+     -
+     - 0
+     - 2,410
+   * - gather-5
+     - ``a3fa4a4``, 62% outline
+     - ``fhs_gather``
+     - final
+     - +19.3
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 7,194
+   * - gather-so5
+     - gather-5
+     - ``fhs_gather``
+     - sign-off, whole, recorded
+     - +19.3
+     - 0
+     - +6.2
+     -
+     - 0
+     - 7,194
+   * - top-7
+     - ``c945bc1`` with slice-4
+     - ``fhs_top``
+     - final
+     - -12.8
+     - -24.8
+     - -2.7
+     - 0
+     - 0
+     - 5,549
+   * - top-8
+     - ``d94d09d`` grid, spine and spares, before the hold step
+     - ``fhs_top``
+     - final
+     - +4.8
+     - 0
+     - -14.5
+     - 0
+     - 0
+     - 5,620
+   * - top-9
+     - ``d94d09d``, hold repaired at global route
+     - ``fhs_top``
+     - final
+     - +1.5
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 5,648
+   * - slice-6
+     - ``f032101``, 130.16 x 104.22 um
+     - ``fhs_slice``
+     - final
+     - +31.5
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 2,362
+   * - slice-so6
+     - slice-6
+     - ``fhs_slice``
+     - sign-off, whole (withdrawn)
+     - +31.5
+     - 0
+     - +10.6
+     -
+     - 0
+     - 2,362
+   * - top-10
+     - ``f032101`` with slice-6
+     - ``fhs_top``
+     - detailed route, failed
+     -
+     -
+     -
+     - 9,575
+     - unrouted nets
+     -
 
 top-4's flat timing across the levels misses by 10.3 ps at the slow corner,
 and the flow's final report, which loads both corners in one session, shows
@@ -286,3 +406,12 @@ with OpenRCX parasitics and one session a mode and corner
 top-5r with top-so2, slice-3 with slice-so3, gather-4 with gather-so4 and
 top-6 with top-so3. Gather's outline follows its own area from gather-4 on
 (``gather_outline.rst``).
+
+From slice-4 on the slice is at its full function (``slice_full_function.rst``).
+top-7 to top-10 take the resized slice; top-8 and top-9 carry the grid,
+spine and spare fixes (``top_ir.rst``, ``top_floorplan.rst``,
+``top_clocks.rst``). top-9 adds a hold repair with global-route parasitics
+after a port path lost 14.5 ps of hold to routing in top-8. slice-6 started
+at 62.0% by the project's floorplan check and passed sign-off, but top-10
+around it overflowed, so the slice went back to slice-5's outline and its
+63.0% start is listed.

@@ -48,9 +48,9 @@ module fhs_tb #(
   logic [8:0] scan_in = '0;
   wire [8:0] scan_out;
 
-  fhs_top #(
-    .LANES (LANES)
-  ) dut (
+  // The design takes no parameter from the bench, since sign-off runs the
+  // bench on netlists too. The 8-lane build compiles RTL whose default is 8.
+  fhs_top dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .tw_valid  (tw_valid),
