@@ -60,16 +60,17 @@ sim-bench-lanes8: $(SIM_OUT)/lanes8/fhs_tb
 	$(call sim_runs,$(SIM_OUT)/lanes8/fhs_tb,$(SIM_LANES8_RUNS))
 
 # LANES 24 must stop elaboration, and for its own reason: the same command
-# elaborates at 16, and the error names the LANES check.
+# elaborates at 16, and the error names the LANES check. The top is
+# elaborated on its own, since the bench passes it no parameter.
 SIM_BAD_LANES ?= 24
 
-sim-lanes24-fails: $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
+sim-lanes24-fails: $(SIM_MODELS) $(SIM_RTL)
 	@mkdir -p $(SIM_OUT)/lanes24
 	verilator --lint-only --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -GLANES=16 \
-		--top-module fhs_tb --Mdir $(SIM_OUT)/lanes24/obj16 $^ > $(SIM_OUT)/lanes24/lanes16.log 2>&1 \
-		|| { tail -n 5 $(SIM_OUT)/lanes24/lanes16.log; echo "the bench does not elaborate at LANES 16"; exit 1; }
+		--top-module fhs_top --Mdir $(SIM_OUT)/lanes24/obj16 $^ > $(SIM_OUT)/lanes24/lanes16.log 2>&1 \
+		|| { tail -n 5 $(SIM_OUT)/lanes24/lanes16.log; echo "the top does not elaborate at LANES 16"; exit 1; }
 	@if verilator --lint-only --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -GLANES=$(SIM_BAD_LANES) \
-		--top-module fhs_tb --Mdir $(SIM_OUT)/lanes24/obj $^ > $(SIM_OUT)/lanes24/lanes$(SIM_BAD_LANES).log 2>&1; then \
+		--top-module fhs_top --Mdir $(SIM_OUT)/lanes24/obj $^ > $(SIM_OUT)/lanes24/lanes$(SIM_BAD_LANES).log 2>&1; then \
 		echo "FAIL: fhs_top elaborates at LANES $(SIM_BAD_LANES)"; exit 1; \
 	fi
 	@grep '^%Error' $(SIM_OUT)/lanes24/lanes$(SIM_BAD_LANES).log | grep -i 'unsupported_lanes' \
