@@ -52,3 +52,28 @@ Bench changes
   register-port reset with a read in the first cycle after it, and is
   cleared by a core reset in mid-traffic.
 * ``fhs_tb.sv``, ``MAIN``: the case item ``"respin"``.
+
+Open items
+----------
+
+A1 is not signed off. The scripts were tried on an A0 built before the
+slice's tile-format change and before the top's new spare sites.
+
+* ``[frozen]`` fails on 14 new V1 vias on the rewired pins, which the check
+  counts under M1. The GDS XOR shows M1 and every layer below it unchanged.
+  No exception has been written for them.
+* The goal ``cells_removed`` reads 1 at gather, where placement shows no
+  change; the A0 tie left without a load is the likely cause, not yet
+  confirmed.
+* The top's flow report read -1.0 ps of setup after the arbitration change
+  (+10.3 ps in that A0), on the conflict path to ``tw_ready``.
+* The arbitration script picked the grid group ``spare_6_5`` of that A0. The
+  top's groups now stand on the channels' centre lines under other names, so
+  the script must be tried again on the current A0.
+* The ``respin`` run of the patched bench fails on the patched RTL since the
+  bench's tile-format change: ``STATUS.clamp reads 1, expected 0`` at the
+  first read after the core reset in mid-run, following a conflict pair whose
+  random displacement may clamp. Whether the bench or the patch is wrong is
+  not yet decided.
+* Clock figures and scan chains after the change (``make eco-checks``), the
+  rest of gather's A1 sign-off and any sign-off of the top's A1 were not run.

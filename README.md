@@ -5,56 +5,78 @@ interpolation path. It caches two prior frames as delta-compressed 8x8 tiles
 and, for each 8x8 output block, returns two reference blocks: one from the
 older frame displaced by the forward flow and one from the newer frame
 displaced by the backward flow. It is built in ASAP7 at 1.35 GHz as four
-copies of the slice partition (four 256x128 sector banks and two 256x34 tag
-arrays each), one gather partition (two 256x64 vector stores, the beat
-sequencers and the aligners) and the top, which holds the write queues, the
-arbiter, the spine crossbar, the pixel ports and the register port on its own
-200 MHz clock. The specification is in `doc/` (`interface.rst` for the ports
-and registers, `plan.rst` for the floorplan, clocks, power and scan).
+copies of the slice partition (four 256x128 sector banks, two 256x34 tag
+arrays and the variable-rate decoder each), one gather partition (two 256x64
+vector stores, the beat sequencers and the aligners) and the top, which
+holds the write queues, the arbiter, the spine crossbar, the pixel ports and
+the register port on its own 200 MHz clock. The specification is in `doc/`
+(`interface.rst` for the ports, registers and tile format, `plan.rst` for
+the floorplan, clocks, power and scan, `integration.rst` for chip
+integration).
 
 ![routed top, slices and gather as hardened partitions](runs/layout.png)
 
 ## Status
 
-The design is not signed off. `fhs_slice` and `fhs_gather` each give
-SIGNOFF PASS in a whole sign-off run at commit `674abcf` (28 checks passed,
-figures recorded in `runs/signoff.csv`). `fhs_top` is routed with no router violation and no
-global-route overflow, and its whole sign-off run (top-so1, recorded) gives
-SIGNOFF OPEN with 28 checks passed and one open, the static drop: 4.08% on VDD and 6.11% on VSS against the top's
-2.0%. The project's own flat timing across the levels misses by 10.3 ps on a
-tile-write port path. These and the other open items stand in
-`signoff/pending`; a trial that closes the spine width and spare share is on
-the branch `top-closure`. The
-metal-only A1 revision is not started. RTL freeze: commit `6e34351`; from
-then on an RTL change needs a reason from a report, a review or a failing
-test.
+The design is not signed off. Slice and gather are at full function, and
+each gave SIGNOFF PASS in a whole sign-off run on its current layout
+(slice-so5 at commit `302d251`, gather-so5 at `a3fa4a4`; 27 checks each,
+figures in `runs/signoff.csv`). The top is routed with no router violation
+and no overflow, and its flow report, which now times as sign-off does,
+meets setup and hold (run top-9); its whole sign-off run is recorded in
+`runs/top_signoff_full_function.rst`. The spine width, the top's spare share
+and its slack, open before, now pass, and the top's static drop fell from
+4.08% and 6.11% to 2.11% on VDD, with VSS within the top's 2.0%. What is
+still open stands in `signoff/pending`: the top's drop on VDD at gather,
+the project's own flat timing across the levels (-20.6 ps on a tile-write
+port), the top's spare reach beside gather (21.1 um) and the slice's start
+at 63.0% by the project's floorplan check. The
+A1 respin's scripts, patches, proofs and sign-off configurations are in
+`eco/`, `flow/eco/` and `signoff/*_a1.toml`; they ran on an earlier A0
+(equivalence proved at gather and top, GDS XOR below V1 clean at every
+level), and A1 is not signed off (`eco/README.rst` lists its open items).
+
+RTL freeze: commit `c945bc1` (the variable-rate tile format of the slice and
+the tile-write port's input register), lifted from `6e34351` for that
+review finding alone. From then on an RTL change needs a reason from a
+report, a review or a failing test.
+
+Open items of the requirements that the design does not meet:
+
+- LANES 24 is accepted by the requirements but stops elaboration. Each path
+  takes one 512-bit slice return a cycle, so a pair needs at least 8 cycles
+  whatever the beat width, and a 24-lane beat of three rows (768 bits) does
+  not fit the return. 16 is the largest value that meets the rate; 8 is
+  built and tested too (`doc/plan.rst`, Names).
+- The design synthesizes to about 95,400 cells against the 305,000 planned.
+  Nothing was added to reach the count and nothing was cut.
 
 ## Targets and results
 
-Figures are from the runs named in `runs/README.rst` at commit `1c27e1a`
-unless stated. SRAM power and timing rest on the kit's typical-only SRAM
-models, so figures that include them are estimates.
+Figures are from the runs named in `runs/README.rst`. SRAM power and timing
+rest on the kit's typical-only SRAM models, so figures that include them are
+estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 740.7 ps | slice +57.6 ps, gather +32.3 ps, top +13.8 ps (sign-off); flat across the levels -10.3 ps | slice-so2, gather-so2, top-so1, top-4 |
-| hold at SS and FF | met | slice +3.5 ps, gather +4.5 ps, top +2.9 ps (sign-off) | slice-so2, gather-so2, top-so1 |
-| register-port clock | 200 MHz, asynchronous | crossings synchronized or qualified and bounded by one core period; timing met | top-so1 |
-| scan shift | 100 MHz, 8 chains a partition, 9 at the top | all chains shift with the right length and inversion | `make check-scan`, top-4 |
-| insertion delay and skew | at most 640 ps, skew within 120 ps | 385 to 502 ps, skew 116 ps (SS); 219 to 280 ps, skew 61 ps (FF) | `make check-clocks`, top-4 |
-| rate | one pair every 8 cycles at 16 lanes | 8.000 cycles a pair | bench workload |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 740.7 ps | slice +22.0 ps, gather +19.3 ps (sign-off); top +1.5 ps (slack check passes); flat across the levels -20.6 ps on a tile-write port path (listed) | slice-so5, gather-so5, top-9, top-so4 |
+| hold at SS and FF | met | slice +8.9 ps, gather +6.2 ps (sign-off); top +3.8 ps; flat +3.2 ps | slice-so5, gather-so5, top-9, top-so4 |
+| register-port clock | 200 MHz, asynchronous | crossings synchronized or qualified and bounded by one core period | top-9, top-so4 |
+| scan shift | 100 MHz, 8 chains a partition, 9 at the top | every chain shifts with the right length and inversion at every level | `make check-scan` on top-9 |
+| insertion delay and skew | at most 640 ps, skew within 120 ps | 378.9 to 472.4 ps, skew 93.4 ps (SS); 216.6 to 268.5 ps, skew 51.9 ps (FF) | `make check-clocks` on top-9 |
+| rate | one pair every 8 cycles at 16 lanes | 8.000 cycles a pair (16.000 at 8 lanes) | bench workload |
 | latency, vector to first pixels | at most 20 cycles | 19 cycles | bench workload |
-| SLVT share | at most 25% of cells | slice 2.5%, gather 15.0%, top 2.3% | slice-2, gather-2, top-4 |
-| utilization at start | 62% | slice 62.5%, gather 58.8% (set by its stores and width) | slice-2, gather-2 |
-| channels between partitions | at most 12 um | 12.002 um after the mirrored slices are put on track | top-4 |
-| routing layers | M6 in partitions, M7 at the top, M8 and M9 power | as specified | top-4 |
-| static IR drop | 0.5% in each partition, 2.0% at the top | slice 0.19%, gather 0.18%; top 4.08% VDD, 6.11% VSS (estimates) | slice-so2, gather-so2, top-so1 |
-| spare cells | 2 to 3% of cell area, every point within 20 um | slice 2.37%, gather 2.45%; top 3.36% within 18.6 um | slice-2, gather-2, top-4 |
-| cells | about 305,000 planned | 78,600 synthesized (4 x 6,540 + 26,332 + 26,103) at LANES 16, the largest the beat format allows | synthesis |
+| SLVT share | at most 25% of cells | slice 8.6%, gather 10.6%, top 3.2% | own check |
+| utilization at start | 62% | slice 63.0% (listed), gather 62.0% | own check on slice-5, gather-5 |
+| channels between partitions | at most 12 um | 11.97 um | own check on top-9 |
+| routing layers | M6 in partitions, M7 at the top, M8 and M9 power | as specified | own check |
+| static IR drop | 0.5% in each partition, 2.0% at the top | slice 0.18%, gather 0.20%; top 2.11% VDD (listed), VSS within 2.0% (estimates) | slice-so6, gather-so5, top-9, top-so4 |
+| spare cells | 2 to 3% of cell area, every point within 20 um | slice and gather within 2 to 3% and 20 um; top 2.49%, one point 21.1 um from a group (listed) | own check |
+| cells | about 305,000 planned | 95,400 synthesized (4 x 11,525 + 26,334 + 23,021) at LANES 16 | synthesis |
 
 The design is much smaller than the plan's estimate. Nothing was added to
-reach the planned count, and nothing was cut; `doc/plan.rst` gives the as-built
-sizes.
+reach the planned count, and nothing was cut; `doc/plan.rst` gives the
+as-built sizes.
 
 ## Tools
 
@@ -70,10 +92,13 @@ models (`make model`, outside CI).
     make ci
 
 runs the sign-off command's lock, design, bench, coverage and mutant groups at
-every level, the flow at full size through detailed routing at every level
+every level, the bench at 8 lanes and the check that 24 lanes stop
+elaboration, the flow at full size through detailed routing at every level
 with its reports held to no negative slack, no unrouted net and no router
-violation, an equivalence proof of each level's last netlist against its RTL,
-the early sign-off run on each placed level, and the project's own floorplan,
-scan, SLVT and spare checks. A failure passes only where `signoff/pending`
-lists it. `make check-cases` shows each own check failing on its bad input in
-`tests/cases/`. `make signoff` runs the whole sign-off command at every level.
+violation, an equivalence proof of each level's last netlist against its
+RTL, the early sign-off run on each placed level, and the project's own
+floorplan, scan, SLVT and spare checks. A failure passes only where
+`signoff/pending` lists it. `make check-cases` shows each own check failing
+on its bad input in `tests/cases/`. `make signoff` rebuilds every level,
+runs the whole sign-off command at each, the project's own checks across the
+levels, and then the A1 respin (`make eco`) and its sign-off.
