@@ -58,7 +58,20 @@ That step added 1,440 hold buffers, and the next build (top-9) met both.
 
 Slack in the table is from the flow's final report, which times as
 sign-off does (``final_timing.rst``). The whole sign-off run on top-9 is
-top-so4; its verdict is below. The project's flat timing across the levels
+top-so4. Its slack, clocks, electrical, crossings, bench, coverage, mutants
+and equivalence checks passed; two failed::
+
+    fail drop/VDD: 2.1106 % (at most 2), 14.8 mV at u_gather (148.095, 20.877)
+    fail shorts: 6 shorts: _09718_ to _09721_, _10148_ to _10161_, _10426_ to _10497_,
+         _10308_ to the inside of u_gather, _10542_ to _10557_ and 1 more
+
+VSS passed. The grid was derived with gather 270 um wide, where a bump
+column and the centre straps stood on its centre line (1.66% then); gather
+at its 62% outline is narrower, and its pins moved against the straps. The
+shorts are new in this layout, which carries the new M7 straps over the
+partitions and the hold buffers placed after global routing; they are not
+yet diagnosed. The DRC windows of the run had not finished when this record
+was written. The project's flat timing across the levels
 misses by 20.6 ps on ``tw_data[253]`` into its port register: the port
 registers sit at the early end of the top's tree, while flat the port
 budgets count from a mean arrival that includes the partitions' later

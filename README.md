@@ -27,7 +27,9 @@ meets setup and hold (run top-9); its whole sign-off run is recorded in
 `runs/top_signoff_full_function.rst`. The spine width, the top's spare share
 and its slack, open before, now pass, and the top's static drop fell from
 4.08% and 6.11% to 2.11% on VDD, with VSS within the top's 2.0%. What is
-still open stands in `signoff/pending`: the top's drop on VDD at gather,
+still open stands in `signoff/pending`: six shorts that sign-off's LVS
+trace finds in the top's GDS and the router did not, the top's drop on VDD
+at gather,
 the project's own flat timing across the levels (-20.6 ps on a tile-write
 port), the top's spare reach beside gather (21.1 um) and the slice's start
 at 63.0% by the project's floorplan check. The
