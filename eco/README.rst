@@ -50,8 +50,17 @@ Bench changes
   later pairs, reads as 1 once and then 0, is seen by a read that meets its
   strobe or by the next (36 clamps swept across the strobe), survives a
   register-port reset with a read in the first cycle after it, and is
-  cleared by a core reset in mid-traffic.
-* ``fhs_tb.sv``, ``MAIN``: the case item ``"respin"``.
+  cleared by a core reset in mid-traffic. The conflict pair after the core
+  reset may clamp, which sets the bit, so a read judged by the class clears
+  it before the pairs without a clamp. Without that read the run expected 0
+  after such a clamp and failed on the patched RTL.
+* ``fhs_tb.sv``, ``MAIN``: the case item ``"respin"``, the cases moved into
+  a task ``run_named``, and a run named by ``+then=`` that follows the first
+  one in the same simulation once its pairs are checked. The bench holds
+  twelve runs at most and A0 has twelve, so the A1 design descriptions run
+  ``+test=conflicts +then=respin`` in place of ``+test=conflicts``. The
+  chained run passed on the patched RTL with seeds 1 to 6 and failed on the
+  A0 RTL (the winner does not alternate).
 
 Open items
 ----------
@@ -70,10 +79,5 @@ slice's tile-format change and before the top's new spare sites.
 * The arbitration script picked the grid group ``spare_6_5`` of that A0. The
   top's groups now stand on the channels' centre lines under other names, so
   the script must be tried again on the current A0.
-* The ``respin`` run of the patched bench fails on the patched RTL since the
-  bench's tile-format change: ``STATUS.clamp reads 1, expected 0`` at the
-  first read after the core reset in mid-run, following a conflict pair whose
-  random displacement may clamp. Whether the bench or the patch is wrong is
-  not yet decided.
 * Clock figures and scan chains after the change (``make eco-checks``), the
   rest of gather's A1 sign-off and any sign-off of the top's A1 were not run.

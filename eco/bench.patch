@@ -1,6 +1,6 @@
 --- a/tb/fhs_model.sv
 +++ b/tb/fhs_model.sv
-@@ -885,4 +885,66 @@
+@@ -890,4 +890,66 @@
  
    endclass
  
@@ -69,7 +69,16 @@
  endpackage
 --- a/tb/fhs_tb.sv
 +++ b/tb/fhs_tb.sv
-@@ -828,6 +828,7 @@
+@@ -120,6 +120,8 @@
+   int race_floor [int];            // earliest version each tile may still show, by port and tile
+   int race_rows [3] = '{0, 0, 0};  // tile rows seen as first, between and last version
+   string test = "workload";
++  // a run that follows this one in the same simulation
++  string then_test = "";
+   int seed = 1;
+   int cycle = 0;
+   int reg_cycle = 0;
+@@ -828,6 +830,7 @@
          int ready;
          ready = ready_expected();
          want = {28'b0, ready[0], 2'b00, rm_miss[0]};
@@ -77,7 +86,20 @@
          if (ready == 2)
            care[3] = 1'b0;
          if (rm_miss == 2)
-@@ -1070,9 +1071,7 @@
+@@ -991,6 +994,12 @@
+       fail("pairs still outstanding at the end");
+     note($sformatf("%0d pairs checked (%0d met an absent tile, %0d matched both older-slot values, %0d taken while their tiles were replaced), %0d tile writes",
+                    pairs_done, pairs_missing, pairs_either, pairs_racing, tw_accepted));
++    if (then_test != "") begin
++      test = then_test;
++      then_test = "";
++      note($sformatf("run %s follows", test));
++      run_named(test);
++    end
+     $display("BENCH PASS");
+     $finish;
+   endtask
+@@ -1070,9 +1079,7 @@
      if (expect_conflict) begin
        rm_conflicts_low = count_before + 1;
        rm_conflicts_high = count_before + 2 * beats_per_block;
@@ -88,7 +110,7 @@
      end else begin
        rm_conflicts_low = count_before;
        rm_conflicts_high = count_before;
-@@ -2194,6 +2193,181 @@
+@@ -2210,6 +2217,184 @@
      finish_pass();
    endtask
  
@@ -204,6 +226,9 @@
 +    drain();
 +    isolated_pair(one_column_conflict(), 1'b1);
 +    // CLAMP STATUS
++    // The conflict pair above may clamp, so the model judges a first read,
++    // which clears the bit.
++    reg_check(A_STATUS);
 +    // no clamp, no bit
 +    unclamped_pairs(8);
 +    drain();
@@ -270,11 +295,30 @@
    // MAIN
    initial begin
      void'($value$plusargs("test=%s", test));
-@@ -2219,6 +2393,7 @@
+@@ -2222,7 +2407,12 @@
+         sector_write_cycle[s][p] = -100000;
+     held_data[0] = '0;
+     held_data[1] = '0;
+-    case (test)
++    void'($value$plusargs("then=%s", then_test));
++    run_named(test);
++  end
++
++  task automatic run_named(string name);
++    case (name)
+       "workload": run_workload();
+       "conflicts": run_conflicts();
+       "vectors": run_vectors();
+@@ -2235,9 +2425,10 @@
        "race": run_race();
        "core_reset": run_core_reset();
        "reg_reset": run_reg_reset();
+-      default: fail($sformatf("unknown test %s", test));
 +      "respin": run_respin();
-       default: fail($sformatf("unknown test %s", test));
++      default: fail($sformatf("unknown test %s", name));
      endcase
-   end
+-  end
++  endtask
+ 
+   // WATCHDOG
+   initial begin
