@@ -134,8 +134,11 @@ $(B)/pdn.done: $(B)/pdn.in
 ABSTRACT_STAGE = $(if $(wildcard $(B)/final.done),final,pdn)
 ABSTRACT_DB_pdn := 2_floorplan
 ABSTRACT_DB_final := 6_final
+# The level above places with a view that leaves out the level's own metal
+# in its pin cutouts, and adds that metal before it routes.
 $(B)/$(LEVEL).lef: $(B)/$(ABSTRACT_STAGE).done $(COMMON)/abstract.tcl
-	$(call layout_script,abstract,abstract,DB_FILE=$(B)/results/$(ABSTRACT_DB_$(ABSTRACT_STAGE)).odb LEF_FILE=$@)
+	$(call layout_script,abstract,abstract,DB_FILE=$(B)/results/$(ABSTRACT_DB_$(ABSTRACT_STAGE)).odb LEF_FILE=$@ \
+		PLACE_LEF_FILE=$(B)/$(LEVEL)_place.lef METAL_FILE=$(B)/$(LEVEL)_cutout_metal.txt)
 
 # PLACEMENT
 PLACE_INPUTS = $(B)/pdn.in $(call STAGE_MK,place) $(COMMON)/spares.tcl $(COMMON)/scan_stitch.tcl \

@@ -35,6 +35,8 @@ proc subtract { a b } {
 # PIN SHAPES
 set pin_text ""
 set cutouts [dict create]
+set pin_cutouts [dict create]
+set pin_boxes [dict create]
 foreach bterm [$block getBTerms] {
   set shapes {}
   foreach bpin [$bterm getBPins] {
@@ -74,8 +76,10 @@ foreach bterm [$block getBTerms] {
     append pin_text "        [rect_text $box]\n"
     set space [expr { 2 * [$layer getSpacing] }]
     lassign $box x1 y1 x2 y2
-    dict lappend cutouts [$layer getName] \
-      [list [expr { $x1 - $space }] [expr { $y1 - $space }] [expr { $x2 + $space }] [expr { $y2 + $space }]]
+    set cut [list [expr { $x1 - $space }] [expr { $y1 - $space }] [expr { $x2 + $space }] [expr { $y2 + $space }]]
+    dict lappend cutouts [$layer getName] $cut
+    dict lappend pin_cutouts [$layer getName] [list $net $cut]
+    dict lappend pin_boxes "$net,[$layer getName]" $box
   }
   append pin_text "    END\n"
   append pin_text "  END [$bterm getName]\n"
@@ -97,6 +101,136 @@ if { [info exists ::env(TOP_ROUTING_STRIPS)] } {
     dict lappend strips $layer_name $strip
   }
 }
+
+# METAL IN THE PIN CUTOUTS
+# A cutout leaves room for the level above to reach a pin, but the level's
+# own wires and vias of other nets may run inside it: the top's router,
+# seeing no blockage there, then laid a wire onto gather's metal, which the
+# trace of the GDS found as shorts between top nets. Every shape of another
+# net that meets a cutout goes into the abstract as it is drawn.
+proc overlaps { a b } {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  expr { $ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2 }
+}
+
+# The cutouts in bins of 2 um, so that each shape meets only those near it.
+set bin_size [expr { 2 * $dbu }]
+set cut_bins [dict create]
+dict for {layer_name entries} $pin_cutouts {
+  foreach entry $entries {
+    lassign [lindex $entry 1] x1 y1 x2 y2
+    for {set ix [expr { int($x1 / $bin_size) }]} {$ix <= int($x2 / $bin_size)} {incr ix} {
+      for {set iy [expr { int($y1 / $bin_size) }]} {$iy <= int($y2 / $bin_size)} {incr iy} {
+        dict lappend cut_bins "$layer_name,$ix,$iy" $entry
+      }
+    }
+  }
+}
+
+# The parts of a box of one net that lie in the cutouts of other nets on
+# its layer. Only those parts are blocked, and never the net's own pin
+# shapes, which the pins of a dense edge sit inside their neighbours'
+# cutouts.
+proc cut_parts { layer_name net box } {
+  lassign $box x1 y1 x2 y2
+  set parts {}
+  for {set ix [expr { int($x1 / $::bin_size) }]} {$ix <= int($x2 / $::bin_size)} {incr ix} {
+    for {set iy [expr { int($y1 / $::bin_size) }]} {$iy <= int($y2 / $::bin_size)} {incr iy} {
+      if { ![dict exists $::cut_bins "$layer_name,$ix,$iy"] } {
+        continue
+      }
+      foreach entry [dict get $::cut_bins "$layer_name,$ix,$iy"] {
+        lassign $entry owner cut
+        if { $owner != $net && [overlaps $box $cut] } {
+          lassign $cut cx1 cy1 cx2 cy2
+          lappend parts [list [expr { max($x1, $cx1) }] [expr { max($y1, $cy1) }] \
+            [expr { min($x2, $cx2) }] [expr { min($y2, $cy2) }]]
+        }
+      }
+    }
+  }
+  # a net's own pin stays open to the level above
+  if { [dict exists $::pin_boxes "$net,$layer_name"] } {
+    foreach pin [dict get $::pin_boxes "$net,$layer_name"] {
+      set next {}
+      foreach part $parts {
+        lappend next {*}[subtract $part $pin]
+      }
+      set parts $next
+    }
+  }
+  return [lsort -unique $parts]
+}
+
+# the boxes of a via placed at x y, by layer
+proc via_boxes { via x y } {
+  set boxes {}
+  foreach via_box [$via getBoxes] {
+    set layer [$via_box getTechLayer]
+    if { $layer == "NULL" } {
+      continue
+    }
+    lappend boxes [list [$layer getName] [list [expr { $x + [$via_box xMin] }] [expr { $y + [$via_box yMin] }] \
+      [expr { $x + [$via_box xMax] }] [expr { $y + [$via_box yMax] }]]]
+  }
+  return $boxes
+}
+
+set cutout_metal [dict create]
+set cutout_shapes 0
+if { [dict size $cut_bins] > 0 } {
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    set boxes {}
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      $iterator begin $wire
+      while { [$iterator next $shape] } {
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          if { $via == "NULL" } {
+            set via [$shape getVia]
+          }
+          if { $via == "NULL" } {
+            utl::error FLW 923 "a via of net [$net getName] has no definition"
+          }
+          lassign [$shape getViaXY] vx vy
+          lappend boxes {*}[via_boxes $via $vx $vy]
+        } else {
+          lappend boxes [list [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach swire_box [$swire getWires] {
+        if { [$swire_box isVia] } {
+          set via [$swire_box getTechVia]
+          if { $via == "NULL" } {
+            set via [$swire_box getBlockVia]
+          }
+          if { $via == "NULL" } {
+            utl::error FLW 923 "a via of net [$net getName] has no definition"
+          }
+          lassign [$swire_box getViaXY] vx vy
+          lappend boxes {*}[via_boxes $via $vx $vy]
+        } else {
+          lappend boxes [list [[$swire_box getTechLayer] getName] \
+            [list [$swire_box xMin] [$swire_box yMin] [$swire_box xMax] [$swire_box yMax]]]
+        }
+      }
+    }
+    foreach entry $boxes {
+      lassign $entry layer_name box
+      foreach part [cut_parts $layer_name $net $box] {
+        dict lappend cutout_metal $layer_name $part
+        incr cutout_shapes
+      }
+    }
+  }
+}
+utl::info FLW 924 "$cutout_shapes shapes of other nets lie in pin cutouts and stay blocked"
 
 # OBSTRUCTIONS
 # Each layer up to the level's top one is blocked but for the pins, with a
@@ -153,25 +287,52 @@ foreach layer [$tech getLayers] {
   }
 }
 
+# The level's metal in the cutouts, by layer, and as a list of boxes
+set metal_text ""
+set metal_list ""
+dict for {layer_name boxes} $cutout_metal {
+  append metal_text "    LAYER $layer_name ;\n"
+  foreach box $boxes {
+    append metal_text "      [rect_text $box]\n"
+    append metal_list "$layer_name [lrange [rect_text $box] 1 4]\n"
+  }
+}
+
 # WRITE
+# The full abstract, and where asked a placement view without the metal in
+# the cutouts, with that metal in a list of its own.
 set name [$block getName]
-set out [open $::env(LEF_FILE) w]
-puts $out "VERSION 5.8 ;"
-puts $out "BUSBITCHARS \"\[\]\" ;"
-puts $out "DIVIDERCHAR \"/\" ;"
-puts $out ""
-puts $out "MACRO $name"
-puts $out "  CLASS BLOCK ;"
-puts $out "  ORIGIN 0 0 ;"
-puts $out "  FOREIGN $name 0 0 ;"
-puts $out "  SIZE [um [$die dx]] BY [um [$die dy]] ;"
-puts $out "  SYMMETRY X Y ;"
-puts -nonewline $out $pin_text
-puts $out "  OBS"
-puts -nonewline $out $obstruction_text
-puts $out "  END"
-puts $out "END $name"
-puts $out ""
-puts $out "END LIBRARY"
-close $out
+proc write_abstract { file_name with_metal } {
+  global name die pin_text obstruction_text
+  set out [open $file_name w]
+  puts $out "VERSION 5.8 ;"
+  puts $out "BUSBITCHARS \"\[\]\" ;"
+  puts $out "DIVIDERCHAR \"/\" ;"
+  puts $out ""
+  puts $out "MACRO $name"
+  puts $out "  CLASS BLOCK ;"
+  puts $out "  ORIGIN 0 0 ;"
+  puts $out "  FOREIGN $name 0 0 ;"
+  puts $out "  SIZE [um [$die dx]] BY [um [$die dy]] ;"
+  puts $out "  SYMMETRY X Y ;"
+  puts -nonewline $out $pin_text
+  puts $out "  OBS"
+  puts -nonewline $out $obstruction_text
+  if { $with_metal } {
+    puts -nonewline $out $::metal_text
+  }
+  puts $out "  END"
+  puts $out "END $name"
+  puts $out ""
+  puts $out "END LIBRARY"
+  close $out
+}
+
+write_abstract $::env(LEF_FILE) 1
+if { [info exists ::env(PLACE_LEF_FILE)] } {
+  write_abstract $::env(PLACE_LEF_FILE) 0
+  set out [open $::env(METAL_FILE) w]
+  puts -nonewline $out $metal_list
+  close $out
+}
 utl::info FLW 922 "abstract of $name written to $::env(LEF_FILE)"

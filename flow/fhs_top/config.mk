@@ -17,7 +17,10 @@ include $(FLOW_DIR)/common/final.mk
 FHS_SLICE_VIEW ?= $(FHS_ROOT)/build/fhs_slice/fhs_slice
 FHS_GATHER_VIEW ?= $(FHS_ROOT)/build/fhs_gather/fhs_gather
 FHS_PARTITION_VIEWS = $(FHS_SLICE_VIEW) $(FHS_GATHER_VIEW)
-export ADDITIONAL_LEFS = $(addsuffix .lef,$(FHS_PARTITION_VIEWS))
+# placed from views without the partitions' metal in their pin cutouts,
+# which joins the masters before global routing (partition_metal.tcl)
+export FHS_PARTITION_VIEWS
+export ADDITIONAL_LEFS = $(addsuffix _place.lef,$(FHS_PARTITION_VIEWS))
 export ADDITIONAL_LIBS = $(addsuffix _slow.lib,$(FHS_PARTITION_VIEWS))
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(addsuffix _slow.lib,$(FHS_PARTITION_VIEWS))
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib,$(FHS_PARTITION_VIEWS))
@@ -122,6 +125,7 @@ export FHS_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(FHS_TOP_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FHS_TOP_DIR)/partition_metal.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FHS_TOP_DIR)/global_route_hold.tcl
 # The repair after global routing buffered nets that met their limits
 # narrowly, 122,677 buffers, until the rows overflowed; timing is repaired
