@@ -98,3 +98,43 @@ Not checked
   size. The M8 and M9 straps and the cut pitches are those the machine's
   notes list as passing, M8 at 0.49 um excepted.
 * Current density, which sign-off does not judge.
+
+Bump columns off the centre lines
+---------------------------------
+
+Gather at its 62% outline (258.17 um wide) spans one bump row, and its
+supply current enters at its pins' centre line, x = 148.095 um. The bump
+column on that line carried a VSS bump in gather's row, so VSS read 7.5 mV
+there while the nearest VDD bumps stood a whole pitch away, 33 to 36 um, and
+VDD read 14.8 mV (2.11%). The whole run top-so4 loaded the slices with no
+power, since their own last run was of another outline; runs ir-a and ir-b
+set the partitions' powers from their own sign-off (68.66 and 30.65 mW) on
+the top-9 layout, with ``--only ir``::
+
+    ir-a  columns on the centre lines      VDD 2.115% (14.8 mV, u_gather)   VSS 1.329% (9.31 mV, u_slice1)
+    ir-b  columns half a pitch off them    VDD 1.881% (13.2 mV, u_gather)   VSS 1.932% (13.5 mV, u_gather)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - gather VDD / VSS
+     - slices VDD / VSS (worst)
+     - top's own cells
+   * - ir-a
+     - 14.8 / 7.5 mV
+     - 8.7 / 9.3 mV
+     - 5.7 / 6.7 mV
+   * - ir-b
+     - 13.2 / 13.5 mV
+     - 12.2 / 12.0 mV
+     - 6.8 / 6.9 mV
+
+Half a pitch off, each net has a bump 17.8 um either side of gather's
+centre line, and gather's worst falls under the limit on both nets; the
+slices, which span three rows, lose some of their margin. Most of
+gather's drop is local: with a VSS bump straight above it VSS still read
+7.5 mV, against 13.5 mV at 17.8 um and 14.8 mV at 33 um. The grid itself is
+unchanged, so only the sources move (``bumps.tcl``, ``make bump-sources``).
+The margin left is 0.07 points; a wider strap pitch near gather's centre
+was not tried.

@@ -98,8 +98,8 @@ stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan; the chains rewire the partitions' scan inputs, which the RTL ties low"
 
 # SUPPLY
-# One bump array at 35.54 um with VDD and VSS alternating, its columns on
-# the centre lines of the slice columns and of gather, three feed points
+# One bump array at 35.54 um with VDD and VSS alternating, its columns half
+# a pitch off the centre lines of the slice columns and of gather, three feed points
 # along the M9 straps of the bump's net under each 18 um footprint. The
 # sources below are generated: the power grid script writes them from the
 # die, and make bump-sources copies them here.
@@ -107,5 +107,5 @@ reason = "scan flops and chains are inserted after the floorplan; the chains rew
 mode = "func"
 
 [power.sources]
-VDD = [["M9", 34.500, 11.432], ["M9", 34.500, 18.182], ["M9", 34.500, 24.932], ["M9", 40.500, 11.432], ["M9", 40.500, 18.182], ["M9", 40.500, 24.932], ["M9", 46.500, 11.432], ["M9", 46.500, 18.182], ["M9", 46.500, 24.932], ["M9", 34.500, 82.505], ["M9", 34.500, 89.255], ["M9", 34.500, 96.005], ["M9", 40.500, 82.505], ["M9", 40.500, 89.255], ["M9", 40.500, 96.005], ["M9", 46.500, 82.505], ["M9", 46.500, 89.255], ["M9", 46.500, 96.005], ["M9", 34.500, 153.578], ["M9", 34.500, 160.328], ["M9", 34.500, 167.078], ["M9", 40.500, 153.578], ["M9", 40.500, 160.328], ["M9", 40.500, 167.078], ["M9", 46.500, 153.578], ["M9", 46.500, 160.328], ["M9", 46.500, 167.078], ["M9", 34.500, 224.651], ["M9", 34.500, 231.401], ["M9", 34.500, 238.151], ["M9", 40.500, 224.651], ["M9", 40.500, 231.401], ["M9", 40.500, 238.151], ["M9", 46.500, 224.651], ["M9", 46.500, 231.401], ["M9", 46.500, 238.151], ["M9", 70.500, 46.969], ["M9", 70.500, 53.719], ["M9", 70.500, 60.469], ["M9", 76.500, 46.969], ["M9", 76.500, 53.719], ["M9", 76.500, 60.469], ["M9", 82.500, 46.969], ["M9", 82.500, 53.719], ["M9", 82.500, 60.469], ["M9", 70.500, 118.042], ["M9", 70.500, 124.792], ["M9", 70.500, 131.542], ["M9", 76.500, 118.042], ["M9", 76.500, 124.792], ["M9", 76.500, 131.542], ["M9", 82.500, 118.042], ["M9", 82.500, 124.792], ["M9", 82.500, 131.542], ["M9", 70.500, 189.115], ["M9", 70.500, 195.865], ["M9", 70.500, 202.615], ["M9", 76.500, 189.115], ["M9", 76.500, 195.865], ["M9", 76.500, 202.615], ["M9", 82.500, 189.115], ["M9", 82.500, 195.865], ["M9", 82.500, 202.615], ["M9", 70.500, 260.188], ["M9", 70.500, 266.938], ["M9", 70.500, 273.688], ["M9", 76.500, 260.188], ["M9", 76.500, 266.938], ["M9", 76.500, 273.688], ["M9", 82.500, 260.188], ["M9", 82.500, 266.938], ["M9", 82.500, 273.688], ["M9", 106.500, 11.432], ["M9", 106.500, 18.182], ["M9", 106.500, 24.932], ["M9", 112.500, 11.432], ["M9", 112.500, 18.182], ["M9", 112.500, 24.932], ["M9", 118.500, 11.432], ["M9", 118.500, 18.182], ["M9", 118.500, 24.932], ["M9", 106.500, 82.505], ["M9", 106.500, 89.255], ["M9", 106.500, 96.005], ["M9", 112.500, 82.505], ["M9", 112.500, 89.255], ["M9", 112.500, 96.005], ["M9", 118.500, 82.505], ["M9", 118.500, 89.255], ["M9", 118.500, 96.005], ["M9", 106.500, 153.578], ["M9", 106.500, 160.328], ["M9", 106.500, 167.078], ["M9", 112.500, 153.578], ["M9", 112.500, 160.328], ["M9", 112.500, 167.078], ["M9", 118.500, 153.578], ["M9", 118.500, 160.328], ["M9", 118.500, 167.078], ["M9", 106.500, 224.651], ["M9", 106.500, 231.401], ["M9", 106.500, 238.151], ["M9", 112.500, 224.651], ["M9", 112.500, 231.401], ["M9", 112.500, 238.151], ["M9", 118.500, 224.651], ["M9", 118.500, 231.401], ["M9", 118.500, 238.151], ["M9", 142.500, 46.969], ["M9", 142.500, 53.719], ["M9", 142.500, 60.469], ["M9", 148.500, 46.969], ["M9", 148.500, 53.719], ["M9", 148.500, 60.469], ["M9", 154.500, 46.969], ["M9", 154.500, 53.719], ["M9", 154.500, 60.469], ["M9", 142.500, 118.042], ["M9", 142.500, 124.792], ["M9", 142.500, 131.542], ["M9", 148.500, 118.042], ["M9", 148.500, 124.792], ["M9", 148.500, 131.542], ["M9", 154.500, 118.042], ["M9", 154.500, 124.792], ["M9", 154.500, 131.542], ["M9", 142.500, 189.115], ["M9", 142.500, 195.865], ["M9", 142.500, 202.615], ["M9", 148.500, 189.115], ["M9", 148.500, 195.865], ["M9", 148.500, 202.615], ["M9", 154.500, 189.115], ["M9", 154.500, 195.865], ["M9", 154.500, 202.615], ["M9", 142.500, 260.188], ["M9", 142.500, 266.938], ["M9", 142.500, 273.688], ["M9", 148.500, 260.188], ["M9", 148.500, 266.938], ["M9", 148.500, 273.688], ["M9", 154.500, 260.188], ["M9", 154.500, 266.938], ["M9", 154.500, 273.688], ["M9", 178.500, 11.432], ["M9", 178.500, 18.182], ["M9", 178.500, 24.932], ["M9", 184.500, 11.432], ["M9", 184.500, 18.182], ["M9", 184.500, 24.932], ["M9", 190.500, 11.432], ["M9", 190.500, 18.182], ["M9", 190.500, 24.932], ["M9", 178.500, 82.505], ["M9", 178.500, 89.255], ["M9", 178.500, 96.005], ["M9", 184.500, 82.505], ["M9", 184.500, 89.255], ["M9", 184.500, 96.005], ["M9", 190.500, 82.505], ["M9", 190.500, 89.255], ["M9", 190.500, 96.005], ["M9", 178.500, 153.578], ["M9", 178.500, 160.328], ["M9", 178.500, 167.078], ["M9", 184.500, 153.578], ["M9", 184.500, 160.328], ["M9", 184.500, 167.078], ["M9", 190.500, 153.578], ["M9", 190.500, 160.328], ["M9", 190.500, 167.078], ["M9", 178.500, 224.651], ["M9", 178.500, 231.401], ["M9", 178.500, 238.151], ["M9", 184.500, 224.651], ["M9", 184.500, 231.401], ["M9", 184.500, 238.151], ["M9", 190.500, 224.651], ["M9", 190.500, 231.401], ["M9", 190.500, 238.151], ["M9", 214.500, 46.969], ["M9", 214.500, 53.719], ["M9", 214.500, 60.469], ["M9", 220.500, 46.969], ["M9", 220.500, 53.719], ["M9", 220.500, 60.469], ["M9", 226.500, 46.969], ["M9", 226.500, 53.719], ["M9", 226.500, 60.469], ["M9", 214.500, 118.042], ["M9", 214.500, 124.792], ["M9", 214.500, 131.542], ["M9", 220.500, 118.042], ["M9", 220.500, 124.792], ["M9", 220.500, 131.542], ["M9", 226.500, 118.042], ["M9", 226.500, 124.792], ["M9", 226.500, 131.542], ["M9", 214.500, 189.115], ["M9", 214.500, 195.865], ["M9", 214.500, 202.615], ["M9", 220.500, 189.115], ["M9", 220.500, 195.865], ["M9", 220.500, 202.615], ["M9", 226.500, 189.115], ["M9", 226.500, 195.865], ["M9", 226.500, 202.615], ["M9", 214.500, 260.188], ["M9", 214.500, 266.938], ["M9", 214.500, 273.688], ["M9", 220.500, 260.188], ["M9", 220.500, 266.938], ["M9", 220.500, 273.688], ["M9", 226.500, 260.188], ["M9", 226.500, 266.938], ["M9", 226.500, 273.688], ["M9", 250.500, 11.432], ["M9", 250.500, 18.182], ["M9", 250.500, 24.932], ["M9", 256.500, 11.432], ["M9", 256.500, 18.182], ["M9", 256.500, 24.932], ["M9", 262.500, 11.432], ["M9", 262.500, 18.182], ["M9", 262.500, 24.932], ["M9", 250.500, 82.505], ["M9", 250.500, 89.255], ["M9", 250.500, 96.005], ["M9", 256.500, 82.505], ["M9", 256.500, 89.255], ["M9", 256.500, 96.005], ["M9", 262.500, 82.505], ["M9", 262.500, 89.255], ["M9", 262.500, 96.005], ["M9", 250.500, 153.578], ["M9", 250.500, 160.328], ["M9", 250.500, 167.078], ["M9", 256.500, 153.578], ["M9", 256.500, 160.328], ["M9", 256.500, 167.078], ["M9", 262.500, 153.578], ["M9", 262.500, 160.328], ["M9", 262.500, 167.078], ["M9", 250.500, 224.651], ["M9", 250.500, 231.401], ["M9", 250.500, 238.151], ["M9", 256.500, 224.651], ["M9", 256.500, 231.401], ["M9", 256.500, 238.151], ["M9", 262.500, 224.651], ["M9", 262.500, 231.401], ["M9", 262.500, 238.151], ["M9", 286.500, 46.969], ["M9", 286.500, 53.719], ["M9", 286.500, 60.469], ["M9", 292.500, 46.969], ["M9", 292.500, 53.719], ["M9", 292.500, 60.469], ["M9", 298.500, 46.969], ["M9", 298.500, 53.719], ["M9", 298.500, 60.469], ["M9", 286.500, 118.042], ["M9", 286.500, 124.792], ["M9", 286.500, 131.542], ["M9", 292.500, 118.042], ["M9", 292.500, 124.792], ["M9", 292.500, 131.542], ["M9", 298.500, 118.042], ["M9", 298.500, 124.792], ["M9", 298.500, 131.542], ["M9", 286.500, 189.115], ["M9", 286.500, 195.865], ["M9", 286.500, 202.615], ["M9", 292.500, 189.115], ["M9", 292.500, 195.865], ["M9", 292.500, 202.615], ["M9", 298.500, 189.115], ["M9", 298.500, 195.865], ["M9", 298.500, 202.615], ["M9", 286.500, 260.188], ["M9", 286.500, 266.938], ["M9", 286.500, 273.688], ["M9", 292.500, 260.188], ["M9", 292.500, 266.938], ["M9", 292.500, 273.688], ["M9", 298.500, 260.188], ["M9", 298.500, 266.938], ["M9", 298.500, 273.688]]
-VSS = [["M9", 37.500, 46.969], ["M9", 37.500, 53.719], ["M9", 37.500, 60.469], ["M9", 43.500, 46.969], ["M9", 43.500, 53.719], ["M9", 43.500, 60.469], ["M9", 49.500, 46.969], ["M9", 49.500, 53.719], ["M9", 49.500, 60.469], ["M9", 37.500, 118.042], ["M9", 37.500, 124.792], ["M9", 37.500, 131.542], ["M9", 43.500, 118.042], ["M9", 43.500, 124.792], ["M9", 43.500, 131.542], ["M9", 49.500, 118.042], ["M9", 49.500, 124.792], ["M9", 49.500, 131.542], ["M9", 37.500, 189.115], ["M9", 37.500, 195.865], ["M9", 37.500, 202.615], ["M9", 43.500, 189.115], ["M9", 43.500, 195.865], ["M9", 43.500, 202.615], ["M9", 49.500, 189.115], ["M9", 49.500, 195.865], ["M9", 49.500, 202.615], ["M9", 37.500, 260.188], ["M9", 37.500, 266.938], ["M9", 37.500, 273.688], ["M9", 43.500, 260.188], ["M9", 43.500, 266.938], ["M9", 43.500, 273.688], ["M9", 49.500, 260.188], ["M9", 49.500, 266.938], ["M9", 49.500, 273.688], ["M9", 73.500, 11.432], ["M9", 73.500, 18.182], ["M9", 73.500, 24.932], ["M9", 79.500, 11.432], ["M9", 79.500, 18.182], ["M9", 79.500, 24.932], ["M9", 85.500, 11.432], ["M9", 85.500, 18.182], ["M9", 85.500, 24.932], ["M9", 73.500, 82.505], ["M9", 73.500, 89.255], ["M9", 73.500, 96.005], ["M9", 79.500, 82.505], ["M9", 79.500, 89.255], ["M9", 79.500, 96.005], ["M9", 85.500, 82.505], ["M9", 85.500, 89.255], ["M9", 85.500, 96.005], ["M9", 73.500, 153.578], ["M9", 73.500, 160.328], ["M9", 73.500, 167.078], ["M9", 79.500, 153.578], ["M9", 79.500, 160.328], ["M9", 79.500, 167.078], ["M9", 85.500, 153.578], ["M9", 85.500, 160.328], ["M9", 85.500, 167.078], ["M9", 73.500, 224.651], ["M9", 73.500, 231.401], ["M9", 73.500, 238.151], ["M9", 79.500, 224.651], ["M9", 79.500, 231.401], ["M9", 79.500, 238.151], ["M9", 85.500, 224.651], ["M9", 85.500, 231.401], ["M9", 85.500, 238.151], ["M9", 109.500, 46.969], ["M9", 109.500, 53.719], ["M9", 109.500, 60.469], ["M9", 115.500, 46.969], ["M9", 115.500, 53.719], ["M9", 115.500, 60.469], ["M9", 121.500, 46.969], ["M9", 121.500, 53.719], ["M9", 121.500, 60.469], ["M9", 109.500, 118.042], ["M9", 109.500, 124.792], ["M9", 109.500, 131.542], ["M9", 115.500, 118.042], ["M9", 115.500, 124.792], ["M9", 115.500, 131.542], ["M9", 121.500, 118.042], ["M9", 121.500, 124.792], ["M9", 121.500, 131.542], ["M9", 109.500, 189.115], ["M9", 109.500, 195.865], ["M9", 109.500, 202.615], ["M9", 115.500, 189.115], ["M9", 115.500, 195.865], ["M9", 115.500, 202.615], ["M9", 121.500, 189.115], ["M9", 121.500, 195.865], ["M9", 121.500, 202.615], ["M9", 109.500, 260.188], ["M9", 109.500, 266.938], ["M9", 109.500, 273.688], ["M9", 115.500, 260.188], ["M9", 115.500, 266.938], ["M9", 115.500, 273.688], ["M9", 121.500, 260.188], ["M9", 121.500, 266.938], ["M9", 121.500, 273.688], ["M9", 139.500, 11.432], ["M9", 139.500, 18.182], ["M9", 139.500, 24.932], ["M9", 145.500, 11.432], ["M9", 145.500, 18.182], ["M9", 145.500, 24.932], ["M9", 151.500, 11.432], ["M9", 151.500, 18.182], ["M9", 151.500, 24.932], ["M9", 139.500, 82.505], ["M9", 139.500, 89.255], ["M9", 139.500, 96.005], ["M9", 145.500, 82.505], ["M9", 145.500, 89.255], ["M9", 145.500, 96.005], ["M9", 151.500, 82.505], ["M9", 151.500, 89.255], ["M9", 151.500, 96.005], ["M9", 139.500, 153.578], ["M9", 139.500, 160.328], ["M9", 139.500, 167.078], ["M9", 145.500, 153.578], ["M9", 145.500, 160.328], ["M9", 145.500, 167.078], ["M9", 151.500, 153.578], ["M9", 151.500, 160.328], ["M9", 151.500, 167.078], ["M9", 139.500, 224.651], ["M9", 139.500, 231.401], ["M9", 139.500, 238.151], ["M9", 145.500, 224.651], ["M9", 145.500, 231.401], ["M9", 145.500, 238.151], ["M9", 151.500, 224.651], ["M9", 151.500, 231.401], ["M9", 151.500, 238.151], ["M9", 175.500, 46.969], ["M9", 175.500, 53.719], ["M9", 175.500, 60.469], ["M9", 181.500, 46.969], ["M9", 181.500, 53.719], ["M9", 181.500, 60.469], ["M9", 187.500, 46.969], ["M9", 187.500, 53.719], ["M9", 187.500, 60.469], ["M9", 175.500, 118.042], ["M9", 175.500, 124.792], ["M9", 175.500, 131.542], ["M9", 181.500, 118.042], ["M9", 181.500, 124.792], ["M9", 181.500, 131.542], ["M9", 187.500, 118.042], ["M9", 187.500, 124.792], ["M9", 187.500, 131.542], ["M9", 175.500, 189.115], ["M9", 175.500, 195.865], ["M9", 175.500, 202.615], ["M9", 181.500, 189.115], ["M9", 181.500, 195.865], ["M9", 181.500, 202.615], ["M9", 187.500, 189.115], ["M9", 187.500, 195.865], ["M9", 187.500, 202.615], ["M9", 175.500, 260.188], ["M9", 175.500, 266.938], ["M9", 175.500, 273.688], ["M9", 181.500, 260.188], ["M9", 181.500, 266.938], ["M9", 181.500, 273.688], ["M9", 187.500, 260.188], ["M9", 187.500, 266.938], ["M9", 187.500, 273.688], ["M9", 211.500, 11.432], ["M9", 211.500, 18.182], ["M9", 211.500, 24.932], ["M9", 217.500, 11.432], ["M9", 217.500, 18.182], ["M9", 217.500, 24.932], ["M9", 223.500, 11.432], ["M9", 223.500, 18.182], ["M9", 223.500, 24.932], ["M9", 211.500, 82.505], ["M9", 211.500, 89.255], ["M9", 211.500, 96.005], ["M9", 217.500, 82.505], ["M9", 217.500, 89.255], ["M9", 217.500, 96.005], ["M9", 223.500, 82.505], ["M9", 223.500, 89.255], ["M9", 223.500, 96.005], ["M9", 211.500, 153.578], ["M9", 211.500, 160.328], ["M9", 211.500, 167.078], ["M9", 217.500, 153.578], ["M9", 217.500, 160.328], ["M9", 217.500, 167.078], ["M9", 223.500, 153.578], ["M9", 223.500, 160.328], ["M9", 223.500, 167.078], ["M9", 211.500, 224.651], ["M9", 211.500, 231.401], ["M9", 211.500, 238.151], ["M9", 217.500, 224.651], ["M9", 217.500, 231.401], ["M9", 217.500, 238.151], ["M9", 223.500, 224.651], ["M9", 223.500, 231.401], ["M9", 223.500, 238.151], ["M9", 247.500, 46.969], ["M9", 247.500, 53.719], ["M9", 247.500, 60.469], ["M9", 253.500, 46.969], ["M9", 253.500, 53.719], ["M9", 253.500, 60.469], ["M9", 259.500, 46.969], ["M9", 259.500, 53.719], ["M9", 259.500, 60.469], ["M9", 247.500, 118.042], ["M9", 247.500, 124.792], ["M9", 247.500, 131.542], ["M9", 253.500, 118.042], ["M9", 253.500, 124.792], ["M9", 253.500, 131.542], ["M9", 259.500, 118.042], ["M9", 259.500, 124.792], ["M9", 259.500, 131.542], ["M9", 247.500, 189.115], ["M9", 247.500, 195.865], ["M9", 247.500, 202.615], ["M9", 253.500, 189.115], ["M9", 253.500, 195.865], ["M9", 253.500, 202.615], ["M9", 259.500, 189.115], ["M9", 259.500, 195.865], ["M9", 259.500, 202.615], ["M9", 247.500, 260.188], ["M9", 247.500, 266.938], ["M9", 247.500, 273.688], ["M9", 253.500, 260.188], ["M9", 253.500, 266.938], ["M9", 253.500, 273.688], ["M9", 259.500, 260.188], ["M9", 259.500, 266.938], ["M9", 259.500, 273.688], ["M9", 283.500, 11.432], ["M9", 283.500, 18.182], ["M9", 283.500, 24.932], ["M9", 289.500, 11.432], ["M9", 289.500, 18.182], ["M9", 289.500, 24.932], ["M9", 295.500, 11.432], ["M9", 295.500, 18.182], ["M9", 295.500, 24.932], ["M9", 283.500, 82.505], ["M9", 283.500, 89.255], ["M9", 283.500, 96.005], ["M9", 289.500, 82.505], ["M9", 289.500, 89.255], ["M9", 289.500, 96.005], ["M9", 295.500, 82.505], ["M9", 295.500, 89.255], ["M9", 295.500, 96.005], ["M9", 283.500, 153.578], ["M9", 283.500, 160.328], ["M9", 283.500, 167.078], ["M9", 289.500, 153.578], ["M9", 289.500, 160.328], ["M9", 289.500, 167.078], ["M9", 295.500, 153.578], ["M9", 295.500, 160.328], ["M9", 295.500, 167.078], ["M9", 283.500, 224.651], ["M9", 283.500, 231.401], ["M9", 283.500, 238.151], ["M9", 289.500, 224.651], ["M9", 289.500, 231.401], ["M9", 289.500, 238.151], ["M9", 295.500, 224.651], ["M9", 295.500, 231.401], ["M9", 295.500, 238.151]]
+VDD = [["M9", 16.500, 11.432], ["M9", 16.500, 18.182], ["M9", 16.500, 24.932], ["M9", 22.500, 11.432], ["M9", 22.500, 18.182], ["M9", 22.500, 24.932], ["M9", 28.500, 11.432], ["M9", 28.500, 18.182], ["M9", 28.500, 24.932], ["M9", 16.500, 82.505], ["M9", 16.500, 89.255], ["M9", 16.500, 96.005], ["M9", 22.500, 82.505], ["M9", 22.500, 89.255], ["M9", 22.500, 96.005], ["M9", 28.500, 82.505], ["M9", 28.500, 89.255], ["M9", 28.500, 96.005], ["M9", 16.500, 153.578], ["M9", 16.500, 160.328], ["M9", 16.500, 167.078], ["M9", 22.500, 153.578], ["M9", 22.500, 160.328], ["M9", 22.500, 167.078], ["M9", 28.500, 153.578], ["M9", 28.500, 160.328], ["M9", 28.500, 167.078], ["M9", 16.500, 224.651], ["M9", 16.500, 231.401], ["M9", 16.500, 238.151], ["M9", 22.500, 224.651], ["M9", 22.500, 231.401], ["M9", 22.500, 238.151], ["M9", 28.500, 224.651], ["M9", 28.500, 231.401], ["M9", 28.500, 238.151], ["M9", 52.500, 46.969], ["M9", 52.500, 53.719], ["M9", 52.500, 60.469], ["M9", 58.500, 46.969], ["M9", 58.500, 53.719], ["M9", 58.500, 60.469], ["M9", 64.500, 46.969], ["M9", 64.500, 53.719], ["M9", 64.500, 60.469], ["M9", 52.500, 118.042], ["M9", 52.500, 124.792], ["M9", 52.500, 131.542], ["M9", 58.500, 118.042], ["M9", 58.500, 124.792], ["M9", 58.500, 131.542], ["M9", 64.500, 118.042], ["M9", 64.500, 124.792], ["M9", 64.500, 131.542], ["M9", 52.500, 189.115], ["M9", 52.500, 195.865], ["M9", 52.500, 202.615], ["M9", 58.500, 189.115], ["M9", 58.500, 195.865], ["M9", 58.500, 202.615], ["M9", 64.500, 189.115], ["M9", 64.500, 195.865], ["M9", 64.500, 202.615], ["M9", 52.500, 260.188], ["M9", 52.500, 266.938], ["M9", 52.500, 273.688], ["M9", 58.500, 260.188], ["M9", 58.500, 266.938], ["M9", 58.500, 273.688], ["M9", 64.500, 260.188], ["M9", 64.500, 266.938], ["M9", 64.500, 273.688], ["M9", 88.500, 11.432], ["M9", 88.500, 18.182], ["M9", 88.500, 24.932], ["M9", 94.500, 11.432], ["M9", 94.500, 18.182], ["M9", 94.500, 24.932], ["M9", 100.500, 11.432], ["M9", 100.500, 18.182], ["M9", 100.500, 24.932], ["M9", 88.500, 82.505], ["M9", 88.500, 89.255], ["M9", 88.500, 96.005], ["M9", 94.500, 82.505], ["M9", 94.500, 89.255], ["M9", 94.500, 96.005], ["M9", 100.500, 82.505], ["M9", 100.500, 89.255], ["M9", 100.500, 96.005], ["M9", 88.500, 153.578], ["M9", 88.500, 160.328], ["M9", 88.500, 167.078], ["M9", 94.500, 153.578], ["M9", 94.500, 160.328], ["M9", 94.500, 167.078], ["M9", 100.500, 153.578], ["M9", 100.500, 160.328], ["M9", 100.500, 167.078], ["M9", 88.500, 224.651], ["M9", 88.500, 231.401], ["M9", 88.500, 238.151], ["M9", 94.500, 224.651], ["M9", 94.500, 231.401], ["M9", 94.500, 238.151], ["M9", 100.500, 224.651], ["M9", 100.500, 231.401], ["M9", 100.500, 238.151], ["M9", 124.500, 46.969], ["M9", 124.500, 53.719], ["M9", 124.500, 60.469], ["M9", 130.500, 46.969], ["M9", 130.500, 53.719], ["M9", 130.500, 60.469], ["M9", 136.500, 46.969], ["M9", 136.500, 53.719], ["M9", 136.500, 60.469], ["M9", 124.500, 118.042], ["M9", 124.500, 124.792], ["M9", 124.500, 131.542], ["M9", 130.500, 118.042], ["M9", 130.500, 124.792], ["M9", 130.500, 131.542], ["M9", 136.500, 118.042], ["M9", 136.500, 124.792], ["M9", 136.500, 131.542], ["M9", 124.500, 189.115], ["M9", 124.500, 195.865], ["M9", 124.500, 202.615], ["M9", 130.500, 189.115], ["M9", 130.500, 195.865], ["M9", 130.500, 202.615], ["M9", 136.500, 189.115], ["M9", 136.500, 195.865], ["M9", 136.500, 202.615], ["M9", 124.500, 260.188], ["M9", 124.500, 266.938], ["M9", 124.500, 273.688], ["M9", 130.500, 260.188], ["M9", 130.500, 266.938], ["M9", 130.500, 273.688], ["M9", 136.500, 260.188], ["M9", 136.500, 266.938], ["M9", 136.500, 273.688], ["M9", 160.500, 11.432], ["M9", 160.500, 18.182], ["M9", 160.500, 24.932], ["M9", 166.500, 11.432], ["M9", 166.500, 18.182], ["M9", 166.500, 24.932], ["M9", 172.500, 11.432], ["M9", 172.500, 18.182], ["M9", 172.500, 24.932], ["M9", 160.500, 82.505], ["M9", 160.500, 89.255], ["M9", 160.500, 96.005], ["M9", 166.500, 82.505], ["M9", 166.500, 89.255], ["M9", 166.500, 96.005], ["M9", 172.500, 82.505], ["M9", 172.500, 89.255], ["M9", 172.500, 96.005], ["M9", 160.500, 153.578], ["M9", 160.500, 160.328], ["M9", 160.500, 167.078], ["M9", 166.500, 153.578], ["M9", 166.500, 160.328], ["M9", 166.500, 167.078], ["M9", 172.500, 153.578], ["M9", 172.500, 160.328], ["M9", 172.500, 167.078], ["M9", 160.500, 224.651], ["M9", 160.500, 231.401], ["M9", 160.500, 238.151], ["M9", 166.500, 224.651], ["M9", 166.500, 231.401], ["M9", 166.500, 238.151], ["M9", 172.500, 224.651], ["M9", 172.500, 231.401], ["M9", 172.500, 238.151], ["M9", 196.500, 46.969], ["M9", 196.500, 53.719], ["M9", 196.500, 60.469], ["M9", 202.500, 46.969], ["M9", 202.500, 53.719], ["M9", 202.500, 60.469], ["M9", 208.500, 46.969], ["M9", 208.500, 53.719], ["M9", 208.500, 60.469], ["M9", 196.500, 118.042], ["M9", 196.500, 124.792], ["M9", 196.500, 131.542], ["M9", 202.500, 118.042], ["M9", 202.500, 124.792], ["M9", 202.500, 131.542], ["M9", 208.500, 118.042], ["M9", 208.500, 124.792], ["M9", 208.500, 131.542], ["M9", 196.500, 189.115], ["M9", 196.500, 195.865], ["M9", 196.500, 202.615], ["M9", 202.500, 189.115], ["M9", 202.500, 195.865], ["M9", 202.500, 202.615], ["M9", 208.500, 189.115], ["M9", 208.500, 195.865], ["M9", 208.500, 202.615], ["M9", 196.500, 260.188], ["M9", 196.500, 266.938], ["M9", 196.500, 273.688], ["M9", 202.500, 260.188], ["M9", 202.500, 266.938], ["M9", 202.500, 273.688], ["M9", 208.500, 260.188], ["M9", 208.500, 266.938], ["M9", 208.500, 273.688], ["M9", 232.500, 11.432], ["M9", 232.500, 18.182], ["M9", 232.500, 24.932], ["M9", 238.500, 11.432], ["M9", 238.500, 18.182], ["M9", 238.500, 24.932], ["M9", 244.500, 11.432], ["M9", 244.500, 18.182], ["M9", 244.500, 24.932], ["M9", 232.500, 82.505], ["M9", 232.500, 89.255], ["M9", 232.500, 96.005], ["M9", 238.500, 82.505], ["M9", 238.500, 89.255], ["M9", 238.500, 96.005], ["M9", 244.500, 82.505], ["M9", 244.500, 89.255], ["M9", 244.500, 96.005], ["M9", 232.500, 153.578], ["M9", 232.500, 160.328], ["M9", 232.500, 167.078], ["M9", 238.500, 153.578], ["M9", 238.500, 160.328], ["M9", 238.500, 167.078], ["M9", 244.500, 153.578], ["M9", 244.500, 160.328], ["M9", 244.500, 167.078], ["M9", 232.500, 224.651], ["M9", 232.500, 231.401], ["M9", 232.500, 238.151], ["M9", 238.500, 224.651], ["M9", 238.500, 231.401], ["M9", 238.500, 238.151], ["M9", 244.500, 224.651], ["M9", 244.500, 231.401], ["M9", 244.500, 238.151], ["M9", 268.500, 46.969], ["M9", 268.500, 53.719], ["M9", 268.500, 60.469], ["M9", 274.500, 46.969], ["M9", 274.500, 53.719], ["M9", 274.500, 60.469], ["M9", 280.500, 46.969], ["M9", 280.500, 53.719], ["M9", 280.500, 60.469], ["M9", 268.500, 118.042], ["M9", 268.500, 124.792], ["M9", 268.500, 131.542], ["M9", 274.500, 118.042], ["M9", 274.500, 124.792], ["M9", 274.500, 131.542], ["M9", 280.500, 118.042], ["M9", 280.500, 124.792], ["M9", 280.500, 131.542], ["M9", 268.500, 189.115], ["M9", 268.500, 195.865], ["M9", 268.500, 202.615], ["M9", 274.500, 189.115], ["M9", 274.500, 195.865], ["M9", 274.500, 202.615], ["M9", 280.500, 189.115], ["M9", 280.500, 195.865], ["M9", 280.500, 202.615], ["M9", 268.500, 260.188], ["M9", 268.500, 266.938], ["M9", 268.500, 273.688], ["M9", 274.500, 260.188], ["M9", 274.500, 266.938], ["M9", 274.500, 273.688], ["M9", 280.500, 260.188], ["M9", 280.500, 266.938], ["M9", 280.500, 273.688]]
+VSS = [["M9", 19.500, 46.969], ["M9", 19.500, 53.719], ["M9", 19.500, 60.469], ["M9", 25.500, 46.969], ["M9", 25.500, 53.719], ["M9", 25.500, 60.469], ["M9", 31.500, 46.969], ["M9", 31.500, 53.719], ["M9", 31.500, 60.469], ["M9", 19.500, 118.042], ["M9", 19.500, 124.792], ["M9", 19.500, 131.542], ["M9", 25.500, 118.042], ["M9", 25.500, 124.792], ["M9", 25.500, 131.542], ["M9", 31.500, 118.042], ["M9", 31.500, 124.792], ["M9", 31.500, 131.542], ["M9", 19.500, 189.115], ["M9", 19.500, 195.865], ["M9", 19.500, 202.615], ["M9", 25.500, 189.115], ["M9", 25.500, 195.865], ["M9", 25.500, 202.615], ["M9", 31.500, 189.115], ["M9", 31.500, 195.865], ["M9", 31.500, 202.615], ["M9", 19.500, 260.188], ["M9", 19.500, 266.938], ["M9", 19.500, 273.688], ["M9", 25.500, 260.188], ["M9", 25.500, 266.938], ["M9", 25.500, 273.688], ["M9", 31.500, 260.188], ["M9", 31.500, 266.938], ["M9", 31.500, 273.688], ["M9", 55.500, 11.432], ["M9", 55.500, 18.182], ["M9", 55.500, 24.932], ["M9", 61.500, 11.432], ["M9", 61.500, 18.182], ["M9", 61.500, 24.932], ["M9", 67.500, 11.432], ["M9", 67.500, 18.182], ["M9", 67.500, 24.932], ["M9", 55.500, 82.505], ["M9", 55.500, 89.255], ["M9", 55.500, 96.005], ["M9", 61.500, 82.505], ["M9", 61.500, 89.255], ["M9", 61.500, 96.005], ["M9", 67.500, 82.505], ["M9", 67.500, 89.255], ["M9", 67.500, 96.005], ["M9", 55.500, 153.578], ["M9", 55.500, 160.328], ["M9", 55.500, 167.078], ["M9", 61.500, 153.578], ["M9", 61.500, 160.328], ["M9", 61.500, 167.078], ["M9", 67.500, 153.578], ["M9", 67.500, 160.328], ["M9", 67.500, 167.078], ["M9", 55.500, 224.651], ["M9", 55.500, 231.401], ["M9", 55.500, 238.151], ["M9", 61.500, 224.651], ["M9", 61.500, 231.401], ["M9", 61.500, 238.151], ["M9", 67.500, 224.651], ["M9", 67.500, 231.401], ["M9", 67.500, 238.151], ["M9", 91.500, 46.969], ["M9", 91.500, 53.719], ["M9", 91.500, 60.469], ["M9", 97.500, 46.969], ["M9", 97.500, 53.719], ["M9", 97.500, 60.469], ["M9", 103.500, 46.969], ["M9", 103.500, 53.719], ["M9", 103.500, 60.469], ["M9", 91.500, 118.042], ["M9", 91.500, 124.792], ["M9", 91.500, 131.542], ["M9", 97.500, 118.042], ["M9", 97.500, 124.792], ["M9", 97.500, 131.542], ["M9", 103.500, 118.042], ["M9", 103.500, 124.792], ["M9", 103.500, 131.542], ["M9", 91.500, 189.115], ["M9", 91.500, 195.865], ["M9", 91.500, 202.615], ["M9", 97.500, 189.115], ["M9", 97.500, 195.865], ["M9", 97.500, 202.615], ["M9", 103.500, 189.115], ["M9", 103.500, 195.865], ["M9", 103.500, 202.615], ["M9", 91.500, 260.188], ["M9", 91.500, 266.938], ["M9", 91.500, 273.688], ["M9", 97.500, 260.188], ["M9", 97.500, 266.938], ["M9", 97.500, 273.688], ["M9", 103.500, 260.188], ["M9", 103.500, 266.938], ["M9", 103.500, 273.688], ["M9", 121.500, 11.432], ["M9", 121.500, 18.182], ["M9", 121.500, 24.932], ["M9", 127.500, 11.432], ["M9", 127.500, 18.182], ["M9", 127.500, 24.932], ["M9", 133.500, 11.432], ["M9", 133.500, 18.182], ["M9", 133.500, 24.932], ["M9", 121.500, 82.505], ["M9", 121.500, 89.255], ["M9", 121.500, 96.005], ["M9", 127.500, 82.505], ["M9", 127.500, 89.255], ["M9", 127.500, 96.005], ["M9", 133.500, 82.505], ["M9", 133.500, 89.255], ["M9", 133.500, 96.005], ["M9", 121.500, 153.578], ["M9", 121.500, 160.328], ["M9", 121.500, 167.078], ["M9", 127.500, 153.578], ["M9", 127.500, 160.328], ["M9", 127.500, 167.078], ["M9", 133.500, 153.578], ["M9", 133.500, 160.328], ["M9", 133.500, 167.078], ["M9", 121.500, 224.651], ["M9", 121.500, 231.401], ["M9", 121.500, 238.151], ["M9", 127.500, 224.651], ["M9", 127.500, 231.401], ["M9", 127.500, 238.151], ["M9", 133.500, 224.651], ["M9", 133.500, 231.401], ["M9", 133.500, 238.151], ["M9", 157.500, 46.969], ["M9", 157.500, 53.719], ["M9", 157.500, 60.469], ["M9", 163.500, 46.969], ["M9", 163.500, 53.719], ["M9", 163.500, 60.469], ["M9", 169.500, 46.969], ["M9", 169.500, 53.719], ["M9", 169.500, 60.469], ["M9", 157.500, 118.042], ["M9", 157.500, 124.792], ["M9", 157.500, 131.542], ["M9", 163.500, 118.042], ["M9", 163.500, 124.792], ["M9", 163.500, 131.542], ["M9", 169.500, 118.042], ["M9", 169.500, 124.792], ["M9", 169.500, 131.542], ["M9", 157.500, 189.115], ["M9", 157.500, 195.865], ["M9", 157.500, 202.615], ["M9", 163.500, 189.115], ["M9", 163.500, 195.865], ["M9", 163.500, 202.615], ["M9", 169.500, 189.115], ["M9", 169.500, 195.865], ["M9", 169.500, 202.615], ["M9", 157.500, 260.188], ["M9", 157.500, 266.938], ["M9", 157.500, 273.688], ["M9", 163.500, 260.188], ["M9", 163.500, 266.938], ["M9", 163.500, 273.688], ["M9", 169.500, 260.188], ["M9", 169.500, 266.938], ["M9", 169.500, 273.688], ["M9", 193.500, 11.432], ["M9", 193.500, 18.182], ["M9", 193.500, 24.932], ["M9", 199.500, 11.432], ["M9", 199.500, 18.182], ["M9", 199.500, 24.932], ["M9", 205.500, 11.432], ["M9", 205.500, 18.182], ["M9", 205.500, 24.932], ["M9", 193.500, 82.505], ["M9", 193.500, 89.255], ["M9", 193.500, 96.005], ["M9", 199.500, 82.505], ["M9", 199.500, 89.255], ["M9", 199.500, 96.005], ["M9", 205.500, 82.505], ["M9", 205.500, 89.255], ["M9", 205.500, 96.005], ["M9", 193.500, 153.578], ["M9", 193.500, 160.328], ["M9", 193.500, 167.078], ["M9", 199.500, 153.578], ["M9", 199.500, 160.328], ["M9", 199.500, 167.078], ["M9", 205.500, 153.578], ["M9", 205.500, 160.328], ["M9", 205.500, 167.078], ["M9", 193.500, 224.651], ["M9", 193.500, 231.401], ["M9", 193.500, 238.151], ["M9", 199.500, 224.651], ["M9", 199.500, 231.401], ["M9", 199.500, 238.151], ["M9", 205.500, 224.651], ["M9", 205.500, 231.401], ["M9", 205.500, 238.151], ["M9", 229.500, 46.969], ["M9", 229.500, 53.719], ["M9", 229.500, 60.469], ["M9", 235.500, 46.969], ["M9", 235.500, 53.719], ["M9", 235.500, 60.469], ["M9", 241.500, 46.969], ["M9", 241.500, 53.719], ["M9", 241.500, 60.469], ["M9", 229.500, 118.042], ["M9", 229.500, 124.792], ["M9", 229.500, 131.542], ["M9", 235.500, 118.042], ["M9", 235.500, 124.792], ["M9", 235.500, 131.542], ["M9", 241.500, 118.042], ["M9", 241.500, 124.792], ["M9", 241.500, 131.542], ["M9", 229.500, 189.115], ["M9", 229.500, 195.865], ["M9", 229.500, 202.615], ["M9", 235.500, 189.115], ["M9", 235.500, 195.865], ["M9", 235.500, 202.615], ["M9", 241.500, 189.115], ["M9", 241.500, 195.865], ["M9", 241.500, 202.615], ["M9", 229.500, 260.188], ["M9", 229.500, 266.938], ["M9", 229.500, 273.688], ["M9", 235.500, 260.188], ["M9", 235.500, 266.938], ["M9", 235.500, 273.688], ["M9", 241.500, 260.188], ["M9", 241.500, 266.938], ["M9", 241.500, 273.688], ["M9", 265.500, 11.432], ["M9", 265.500, 18.182], ["M9", 265.500, 24.932], ["M9", 271.500, 11.432], ["M9", 271.500, 18.182], ["M9", 271.500, 24.932], ["M9", 277.500, 11.432], ["M9", 277.500, 18.182], ["M9", 277.500, 24.932], ["M9", 265.500, 82.505], ["M9", 265.500, 89.255], ["M9", 265.500, 96.005], ["M9", 271.500, 82.505], ["M9", 271.500, 89.255], ["M9", 271.500, 96.005], ["M9", 277.500, 82.505], ["M9", 277.500, 89.255], ["M9", 277.500, 96.005], ["M9", 265.500, 153.578], ["M9", 265.500, 160.328], ["M9", 265.500, 167.078], ["M9", 271.500, 153.578], ["M9", 271.500, 160.328], ["M9", 271.500, 167.078], ["M9", 277.500, 153.578], ["M9", 277.500, 160.328], ["M9", 277.500, 167.078], ["M9", 265.500, 224.651], ["M9", 265.500, 231.401], ["M9", 265.500, 238.151], ["M9", 271.500, 224.651], ["M9", 271.500, 231.401], ["M9", 271.500, 238.151], ["M9", 277.500, 224.651], ["M9", 277.500, 231.401], ["M9", 277.500, 238.151]]

@@ -2,11 +2,13 @@
 # both directions, and only bumps whose footprint lies inside the die. Two
 # arrays offset from each other, each starting at its own corner, left VSS
 # 36 um from the south and west edges against VDD's 18. The drop analysis
-# takes each partition's current in along the partition's centre line, so a
-# bump column stands on the centre line of each slice column: the pitch is
-# the largest at or under FHS_BUMP_PITCH that divides the distance between
-# them, and gather's centre line, midway, gets a column too.
-
+# takes each partition's current in at the centre line of its supply pins.
+# The pitch is the largest at or under FHS_BUMP_PITCH that divides the
+# distance between the slice columns' centre lines, and gather's centre line
+# lies midway. The columns stand half a pitch off those lines: a column on a
+# line put one net's bump over gather, which spans a single row, and left the
+# other net's a whole pitch away (2.11% on VDD); half a pitch off, both nets
+# have a bump either side.
 # centre lines of the partitions' supply pins, one a column of slices
 proc fhs_pin_centres {} {
   set centres {}
@@ -26,7 +28,7 @@ proc fhs_bump_pitch {} {
 proc fhs_bumps {die_w die_h} {
   set pitch [fhs_bump_pitch]
   set half [expr {$::env(FHS_BUMP_SIZE) / 2.0}]
-  set first_x [lindex [fhs_pin_centres] 0]
+  set first_x [expr {[lindex [fhs_pin_centres] 0] + $pitch / 2.0}]
   set first_x [expr {$first_x - floor(($first_x - $half) / $pitch) * $pitch}]
   set rows [expr {int(floor(($die_h - 2 * $half) / $pitch)) + 1}]
   set first_y [expr {($die_h - ($rows - 1) * $pitch) / 2.0}]
