@@ -11,20 +11,30 @@ source [file join [file dirname [info script]] fhs_common.sdc]
 set core_clock [at_mean_arrival clk]
 set register_clock [at_mean_arrival reg_clk]
 
+# IMPLEMENTATION MARGIN
+# Budgets count from the mean clock arrival at the registers. Flat, that
+# mean takes in the partitions' registers, which the top alone sees only as
+# clock pins, and lies about 12 ps later at the slow corner; the flat
+# extraction adds as much again on the west inputs. The layout flow's hold
+# repair at global route sets FHS_PORT_MARGIN, so that its buffers leave that
+# room on the core clock's input budgets. Sign-off and every other step read
+# these constraints without it, at the specification's budgets.
+set port_margin [expr {[info exists ::env(FHS_PORT_MARGIN)] ? $::env(FHS_PORT_MARGIN) : 0}]
+
 # TILE WRITES, WEST
-set_input_delay {*}$core_clock -max 400 [get_ports {tw_valid tw_addr* tw_data*}]
+set_input_delay {*}$core_clock -max [expr {400 + $port_margin}] [get_ports {tw_valid tw_addr* tw_data*}]
 set_input_delay {*}$core_clock -min 0 [get_ports {tw_valid tw_addr* tw_data*}]
 set_output_delay {*}$core_clock -max 400 [get_ports tw_ready]
 set_output_delay {*}$core_clock -min 0 [get_ports tw_ready]
 
 # VECTORS, WEST
-set_input_delay {*}$core_clock -max 330 [get_ports {vec_valid vec_data*}]
+set_input_delay {*}$core_clock -max [expr {330 + $port_margin}] [get_ports {vec_valid vec_data*}]
 set_input_delay {*}$core_clock -min 0 [get_ports {vec_valid vec_data*}]
 set_output_delay {*}$core_clock -max 330 [get_ports vec_ready]
 set_output_delay {*}$core_clock -min 0 [get_ports vec_ready]
 
 # PIXELS, EAST
-set_input_delay {*}$core_clock -max 300 [get_ports {px0_ready px1_ready}]
+set_input_delay {*}$core_clock -max [expr {300 + $port_margin}] [get_ports {px0_ready px1_ready}]
 set_input_delay {*}$core_clock -min 0 [get_ports {px0_ready px1_ready}]
 set_output_delay {*}$core_clock -max 300 [get_ports {px0_valid px0_data* px1_valid px1_data*}]
 set_output_delay {*}$core_clock -min 0 [get_ports {px0_valid px0_data* px1_valid px1_data*}]

@@ -29,6 +29,8 @@ if { [info exists ::env(FHS_REPORT_SESSION)] } {
   }
 
   read_spef -corner $corner $spef
+  # at the specification's port budgets, without the flow's margin
+  unset -nocomplain ::env(FHS_PORT_MARGIN)
   set ::clock_tree_built 1
   set_propagated_clock [all_clocks]
   read_sdc [expr { $mode == "func" ? $::env(LEVEL_SDC) : $::env(LEVEL_SHIFT_SDC) }]

@@ -13,6 +13,8 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 # budgets take the routed tree as sign-off does. Its inputs have no driver
 # under FHS_TIMING_VIEW.
 read_spef -corner $view_corner $::env(RESULTS_DIR)/6_final.spef
+# at the specification's port budgets, without the flow's margin
+unset -nocomplain ::env(FHS_PORT_MARGIN)
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]

@@ -110,6 +110,15 @@ export POST_CTS_TCL = $(FHS_TOP_DIR)/cts_after.tcl
 # ring to its queue's clock gates; routed, they lost 93 and 88 ps against
 # the estimate.
 export SETUP_SLACK_MARGIN = 100
+# The core clock's input budgets count from the mean arrival at the
+# registers, which flat timing puts later than the top alone does (the
+# partitions' own registers count there): tw_data[253] met by 3.1 ps in the
+# top and missed by 20.6 ps flat, through 200 ps of hold buffers, two of
+# them from the hold repair at global route, which stopped only where setup
+# in the top alone was spent. That repair sees these budgets 40 ps tighter
+# (constraints/fhs_top.func.sdc); the stages before it keep the plain ones,
+# since any change there moves the tree.
+export FHS_GRT_PORT_MARGIN = 40
 export HOLD_SLACK_MARGIN = 20
 # The tree crosses a die of 300 um to 11,700 sinks: low-threshold buffers of
 # large drive keep its insertion delay inside the specification's 640 ps.
