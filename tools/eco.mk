@@ -73,7 +73,8 @@ eco-level: $(B)/final.done
 	cp $(A1_B)/results/6_final.v $(A1_B)/final.v
 	cp $(A1_B)/results/6_final.gds $(A1_B)/final.gds
 	$(ECO_ORFS) run RUN_SCRIPT=$(COMMON)/abstract.tcl RUN_LOG_NAME_STEM=abstract \
-		DB_FILE=$(A1_B)/results/6_final.odb LEF_FILE=$(A1_B)/$(LEVEL).lef > /dev/null
+		DB_FILE=$(A1_B)/results/6_final.odb LEF_FILE=$(A1_B)/$(LEVEL).lef \
+		PLACE_LEF_FILE=$(A1_B)/$(LEVEL)_place.lef METAL_FILE=$(A1_B)/$(LEVEL)_cutout_metal.txt > /dev/null
 	for corner in $(VIEW_CORNERS); do \
 		$(ECO_ORFS) run RUN_SCRIPT=$(COMMON)/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
 			FHS_TIMING_VIEW=1 LIB_FILE=$(A1_B)/$(LEVEL)_$$corner.lib > /dev/null || exit 1; \
