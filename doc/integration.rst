@@ -172,16 +172,18 @@ and VSS alternate along every row and every column.
        4 mW)
    * - power of the partitions at the workload (estimate, typical-only SRAM
        models)
-     - 67.9 mW a slice, 31.5 mW for gather, from their sign-off runs; the
+     - 68.66 mW a slice, 30.65 mW for gather, from their sign-off runs; the
        grid is sized for 72.6 mW a slice, with its logic at 2.5 times its
        present size
    * - bump pitch
-     - 35.54 um in x and y, the largest pitch at or under 40 um that puts a
-       bump column on the centre line of each slice column; 18 um footprints
+     - 35.54 um in x and y, the largest pitch at or under 40 um that divides
+       the distance between the slice columns' centre lines; 18 um
+       footprints
    * - bump array
-     - 8 columns at x = 41.52 + 35.54i um and 8 rows at y = 9.54 + 35.54j um,
-       VDD where i + j is even and VSS where it is odd, 32 bumps a rail over
-       the 314.3 x 267.8 um block
+     - 8 columns at x = 23.76 + 35.54i um, half a pitch off the partitions'
+       centre lines, and 8 rows at y = 18.18 + 35.54j um, VDD where i + j is
+       even and VSS where it is odd, 32 bumps a rail over the
+       314.3 x 285.1 um block (``build/fhs_top/bumps.toml`` gives each)
    * - supply pins
      - M9 straps, 2.0 um wide, VSS at x = 1.5 + 6k um and VDD at
        x = 4.5 + 6k um over the full height; each bump lands on the three
@@ -191,10 +193,9 @@ and VSS alternate along every row and every column.
        grid, 0.5% in each partition)
    * - static IR drop in the top's grid, from the bumps to the partitions'
        pins (estimate, typical-only SRAM models)
-     - 1.66% on VDD (11.6 mV at gather) and 1.38% on VSS (9.7 mV at a
-       slice) at 0.7 V with the partitions' own powers (sign-off run
-       so-ir4); 2.39% and 1.86% at 0.63 V with the slice at 72.6 mW (the
-       flow's estimate, run top-ir4)
+     - 1.88% on VDD (13.2 mV) and 1.93% on VSS (13.5 mV), both at gather,
+       and 1.70 to 1.74% at the slices, at 0.7 V with the partitions' own
+       powers (68.66 mW a slice, 30.65 mW for gather; sign-off run top-so5)
 
 The block needs micro-bumps at 40 um or finer. The pitch and the array
 follow the floorplan, so a resized partition moves them; the figures above

@@ -650,9 +650,12 @@ centre, so the worst path from a pin runs:
 
 That local stack costs 6 to 7 mV. M8 at 0.49 um every 1.62 um a net and M9
 at 2.0 um every 6 um a net spread the current to the bumps, which adds 4 to
-5 mV. The bumps alternate VDD and VSS in one 35.54 um array whose columns
-stand on the centre lines of the slice columns and of gather, so the two
-nets see the same paths. The earlier grid had its VSS bumps offset from VDD
+5 mV. The bumps alternate VDD and VSS in one 35.54 um array, so the two nets
+see the same paths. Its columns stand half a pitch off the centre lines of
+the slice columns and of gather: gather spans one bump row, and a column
+on its centre line put one net's bump over its pins and the other net's a
+whole pitch away (2.11% on VDD); half a pitch off, each net has a bump
+17.8 um either side (1.88% and 1.93%, ``runs/top_ir.rst``). The earlier grid had its VSS bumps offset from VDD
 by half a pitch and its nearest VSS strap 4.5 um from gather's pin centres,
 so VSS dropped half again as much as VDD. The M7 straps over the partitions
 stand 6 um apart a net under the M9 straps of their net, and 12 um apart

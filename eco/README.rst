@@ -65,19 +65,35 @@ Bench changes
 Open items
 ----------
 
-A1 is not signed off. The scripts were tried on an A0 built before the
-slice's tile-format change and before the top's new spare sites.
+A1 is not signed off. Both scripts ran on the current A0 (top-17, gather-5)
+with ``make eco-level``: gather's status change took spare group
+``spare_1_4`` and 15 nets, the top's arbitration change the hub group
+(``spare_hub_SDFHx1_1`` 6.1 um from the tie) and 9 nets, each with no cell
+added, moved or resized.
 
-* ``[frozen]`` fails on 14 new V1 vias on the rewired pins, which the check
-  counts under M1. The GDS XOR shows M1 and every layer below it unchanged.
-  No exception has been written for them.
-* The goal ``cells_removed`` reads 1 at gather, where placement shows no
-  change; the A0 tie left without a load is the likely cause, not yet
-  confirmed.
-* The top's flow report read -1.0 ps of setup after the arbitration change
-  (+10.3 ps in that A0), on the conflict path to ``tw_ready``.
-* The arbitration script picked the grid group ``spare_6_5`` of that A0. The
-  top's groups now stand on the channels' centre lines under other names, so
-  the script must be tried again on the current A0.
-* Clock figures and scan chains after the change (``make eco-checks``), the
-  rest of gather's A1 sign-off and any sign-off of the top's A1 were not run.
+* The top's A1 layout misses setup by 49.0 ps at the slow corner in the
+  flow's final report, from ``u_hub.u_request_queue0.head_valid`` through
+  the arbiter to the head clock gates of the write queues. In A0 the
+  priority is a tie, so these paths are constant and untimed. The 60 ps
+  reserve that the A0 flow keeps (``FHS_GRANT_RESERVE``) is set through the
+  gates that the priority module's own tie drives, but the floorplan gives
+  each load of a tie a copy of its own, and the gates behind the copies
+  (``_28586_`` among them) got no reserve; the A0 sign-off's 73.6 ps on the
+  path through ``_28589_`` says nothing of them. A0 needs the reserve on
+  every load that the synthesized netlist gives the priority, timed with
+  the priority free rather than constant, and then a new A0.
+* Gather's A1 layout meets the flow's timing (+19.8 ps setup, +6.2 ps hold).
+  Its ``[frozen]`` check (``--only frozen,goals``, run ga1-frozen) fails on
+  15 new V1 vias on the rewired pins, which the check counts under M1; the
+  requirement keeps M1 and what lies below it, and the GDS XOR is the check
+  of that. No exception has been written for them.
+* The goal ``cells_removed`` reads 1 at gather, while the instance lists of
+  the start and final databases are equal; its cause is not found.
+* On these layouts the GDS XOR below V1 found no difference at any level
+  (19 layers at the slice and gather, 21 at the top), and equivalence proved
+  gather's and the top's A1 netlists equal to the patched RTL
+  (``make eco-xor eco-equiv``), and the clock figures (SS 379.9 to 473.8 ps,
+  skew 93.9 ps) and every scan chain held after the change
+  (``make eco-checks``). The bench on the A1 netlists
+  (``make eco-bench``) and both A1 sign-offs beyond ``frozen`` and ``goals``
+  at gather were not run on this A0.

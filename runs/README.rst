@@ -392,13 +392,123 @@ are beside this file.
      - 9,575
      - unrouted nets
      -
+   * - so-lvs9
+     - top-9
+     - ``fhs_top``
+     - sign-off, LVS only
+     -
+     -
+     -
+     -
+     - 6 shorts
+     -
+   * - ir-a, ir-b
+     - top-9, bump columns on and off the centre lines
+     - ``fhs_top``
+     - sign-off, drop only
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-11
+     - trial on ``6a44232``: abstracts, bumps, spare sites, budgets
+     - ``fhs_top``
+     - detailed route, stopped
+     -
+     -
+     -
+     - 29,488
+     - 610 at pass 12
+     -
+   * - top-12
+     - top-11 with delay cells for hold
+     - ``fhs_top``
+     - detailed route, stopped
+     -
+     -
+     -
+     - 8,418
+     - 85,364 at pass 4
+     -
+   * - top-13
+     - abstracts and bumps, budgets at global route only
+     - ``fhs_top``
+     - global route, stopped
+     -
+     -
+     - -43.4
+     - 15,551
+     -
+     -
+   * - top-14
+     - ``74eda5d``
+     - ``fhs_top``
+     - final
+     - -1.9
+     - -1.9
+     - +6.8
+     - 0
+     - 0
+     -
+   * - top-16
+     - top-14 with the timing ECO at 20 ps
+     - ``fhs_top``
+     - final
+     - +3.3
+     - 0
+     - +6.7
+     - 0
+     - 0
+     -
+   * - top-17
+     - ``0ec8532``
+     - ``fhs_top``
+     - final
+     - +3.3
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 5,639
+   * - slice-so7
+     - slice-5 at ``6a44232``
+     - ``fhs_slice``
+     - sign-off, whole
+     - +22.0
+     - 0
+     - +8.9
+     -
+     - 0
+     - 2,410
+   * - gather-so6
+     - gather-5 at ``6a44232``
+     - ``fhs_gather``
+     - sign-off, whole
+     - +19.3
+     - 0
+     - +6.2
+     -
+     - 0
+     - 7,194
+   * - top-so5
+     - top-17
+     - ``fhs_top``
+     - sign-off, whole
+     - +3.3
+     - 0
+     - +6.6
+     -
+     - 2,233 router markers
+     - 5,639
 
 top-4's flat timing across the levels misses by 10.3 ps at the slow corner,
 and the flow's final report, which loads both corners in one session, shows
 -2.2 ps of hold. The gather-2 miss of 3.4 ps is the flow's own estimate after the final
 stage; at global route it reads +13.8 ps and sign-off's extraction +32 ps on
 the same layout. ``signoff.csv`` holds the figures of the last whole
-sign-off run of each level, written with ``--record``; the top's is top-so1's second run.
+sign-off run of each level, written with ``--record``; the top's is top-so5's.
 
 The final report now times the final layout as sign-off does, in OpenROAD
 with OpenRCX parasitics and one session a mode and corner
@@ -415,3 +525,12 @@ after a port path lost 14.5 ps of hold to routing in top-8. slice-6 started
 at 62.0% by the project's floorplan check and passed sign-off, but top-10
 around it overflowed, so the slice went back to slice-5's outline and its
 63.0% start is listed.
+
+top-11 to top-17 and the runs so-lvs9, ir-a and ir-b are the closure round
+after top-9 (``top_closure.rst``, ``top_lvs.rst``, ``top_ir.rst``). From
+top-14 on the top places as top-9 did and adds the partitions' metal at
+global route; top-16 and top-17 mend their last setup misses by the timing
+ECO on the routed database. slice-so7 and gather-so6 repeat slice-so5 and
+gather-so5 on the same layouts, figure for figure, so that the top's run
+finds the partitions' own powers. The hold column of top-13 is the flow's
+estimate at global route after its repair, which left 1,098 ends short.
