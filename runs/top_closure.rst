@@ -68,10 +68,11 @@ touches. The flow now mends such misses on the routed database
 fill): extraction as the final report does it, in a session of the slow
 corner alone, cell sizing and threshold swaps on the paths under the
 margin, the other cells locked while the changed ones are legalized, and
-the nets of the changed cells routed again. Two corners in one session read
-the scan input as met by 4.6 ps where one corner read 10.0 ps and the final
-report -1.7 ps; the reference pin of the budgets and the fill after the
-step make the difference, so the step runs alone and aims above zero.
+the nets of the changed cells routed again. In the router's session, with
+both corners loaded, the step read -3.8 ps on other ends, mended them and
+left the scan input, which it read as met; alone at the slow corner it read that input at
++10.0 ps, where the final report, which extracts the final DEF, reads
+-1.7 ps. That difference is not traced, so the step aims above zero.
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,7 @@
 # TIMING ECO ON THE ROUTED DATABASE
 # Runs on the detailed route, before fill, in a session of the slow corner
-# alone: with both corners loaded, the input budgets' reference pin took an
-# arrival that sign-off does not, and a scan input that missed by 1.9 ps read
-# as met. The routed layout is extracted as the final report and sign-off
+# alone: with both corners loaded, a scan input that missed by 1.9 ps in the
+# final report read as met. The routed layout is extracted as the final report and sign-off
 # extract it and timed in the functional mode. Where setup misses, the
 # failing paths are mended by cell sizing and threshold swaps alone: the
 # other cells are locked while the changed ones are legalized, only the nets
@@ -33,9 +32,9 @@ proc eco_slack {} {
 }
 
 eco_extract
-# Metal fill, which comes after this step, slows the wires: a scan input read
-# +10.0 ps here and -1.7 ps in the final report. So paths under
-# ECO_SETUP_MARGIN are mended up to it.
+# The final report, which extracts the final DEF after fill, read -1.7 ps on
+# a scan input that read +10.0 ps here; the difference is not traced yet. So
+# paths under ECO_SETUP_MARGIN are mended up to it.
 set margin $::env(ECO_SETUP_MARGIN)
 set setup [eco_slack]
 utl::info FLW 940 [format "routed: setup %.1f ps at the slow corner, before fill" $setup]

@@ -145,7 +145,7 @@ export PRE_FINAL_REPORT_TCL = $(FHS_TOP_DIR)/layer_rc.tcl
 # TIMING ECO
 # The last setup misses are mended on the routed database, by sizing and
 # threshold swaps, before fill (flow/common/timing_eco.tcl), up to a margin
-# for what fill adds (about 12 ps) and for flat timing's later mean arrival
-# (about 6 ps more on a scan input): at 20 ps the top met by 3.3 ps and flat
-# timing missed by 3.2 ps.
+# for the final report's 12 ps more on the same paths and for flat timing's
+# later mean arrival (about 6 ps more on a scan input): at 20 ps the top met
+# by 3.3 ps and flat timing missed by 3.2 ps.
 export ECO_SETUP_MARGIN = 30
