@@ -36,7 +36,7 @@ proc subtract { a b } {
 set pin_text ""
 set cutouts [dict create]
 set pin_cutouts [dict create]
-set pin_boxes [dict create]
+set own_cutouts [dict create]
 foreach bterm [$block getBTerms] {
   set shapes {}
   foreach bpin [$bterm getBPins] {
@@ -79,7 +79,7 @@ foreach bterm [$block getBTerms] {
     set cut [list [expr { $x1 - $space }] [expr { $y1 - $space }] [expr { $x2 + $space }] [expr { $y2 + $space }]]
     dict lappend cutouts [$layer getName] $cut
     dict lappend pin_cutouts [$layer getName] [list $net $cut]
-    dict lappend pin_boxes "$net,[$layer getName]" $box
+    dict lappend own_cutouts "$net,[$layer getName]" $cut
   }
   append pin_text "    END\n"
   append pin_text "  END [$bterm getName]\n"
@@ -129,9 +129,13 @@ dict for {layer_name entries} $pin_cutouts {
 }
 
 # The parts of a box of one net that lie in the cutouts of other nets on
-# its layer. Only those parts are blocked, and never the net's own pin
-# shapes, which the pins of a dense edge sit inside their neighbours'
-# cutouts.
+# its layer. Only those parts are blocked, and nothing inside the net's own
+# cutout: on a dense edge a pin and the wire that leaves it inwards sit in
+# their neighbours' cutouts, and that wire, blocked up to the pin's inner
+# end, stood for another net abutting the pin. The router's end-of-line
+# keep-out then marked each such pin end at the top (2,233 markers on
+# gather's east edge in top-so5). The level above spaces its wires from the
+# pin as before, and the wire inside the cutout is of the pin's own net.
 proc cut_parts { layer_name net box } {
   lassign $box x1 y1 x2 y2
   set parts {}
@@ -150,9 +154,9 @@ proc cut_parts { layer_name net box } {
       }
     }
   }
-  # a net's own pin stays open to the level above
-  if { [dict exists $::pin_boxes "$net,$layer_name"] } {
-    foreach pin [dict get $::pin_boxes "$net,$layer_name"] {
+  # a net's own pin and the room round it stay open to the level above
+  if { [dict exists $::own_cutouts "$net,$layer_name"] } {
+    foreach pin [dict get $::own_cutouts "$net,$layer_name"] {
       set next {}
       foreach part $parts {
         lappend next {*}[subtract $part $pin]
