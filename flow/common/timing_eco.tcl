@@ -31,7 +31,19 @@ proc eco_slack {} {
   sta::worst_slack -max
 }
 
+# A level may time more than its own netlist while it repairs:
+# ECO_REPAIR_TCL then defines eco_before_repair, called once the routed
+# layout is extracted, and eco_after_repair, which undoes it before the
+# changed cells are legalized.
+if { [info exists ::env(ECO_REPAIR_TCL)] } {
+  source $::env(ECO_REPAIR_TCL)
+} else {
+  proc eco_before_repair {} {}
+  proc eco_after_repair {} {}
+}
+
 eco_extract
+eco_before_repair
 # The final report, which extracts the final DEF after fill, read -1.7 ps on
 # a scan input that read +10.0 ps here; the difference is not traced yet. So
 # paths under ECO_SETUP_MARGIN are mended up to it.
@@ -51,8 +63,23 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# Registers keep their cells: a faster clock-to-output of a register broke
+# hold at the fast corner on the scan path from it to its chain neighbour
+# (-2.3 ps), which this session of the slow corner alone does not time.
+set registers {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isSequential] && ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
+    lappend registers $inst
+  }
+}
 repair_timing -setup -setup_margin $margin -skip_buffering -skip_buffer_removal -skip_pin_swap \
   -skip_gate_cloning -skip_cell_moves -skip_remap -skip_placing_again -verbose
+utl::info FLW 945 [format "repaired: setup %.1f ps at the slow corner" [eco_slack]]
+foreach inst $registers {
+  $inst setDoNotTouch 0
+}
+eco_after_repair
 
 set changed {}
 foreach inst [$block getInsts] {

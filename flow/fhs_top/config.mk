@@ -124,8 +124,16 @@ export HOLD_SLACK_MARGIN = 20
 # large drive keep its insertion delay inside the specification's 640 ps.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 \
 	-buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
-# setup slack at the slow corner kept on the arbiter's grant for A1
+# setup slack at the slow corner kept on the arbiter's grant for A1, timed
+# with the priority free of its ties (priority_free.tcl), where the A1 spare
+# flop's output arrives FHS_PRIORITY_ARRIVAL after the mean clock arrival
 export FHS_GRANT_RESERVE = 60
+export FHS_PRIORITY_ARRIVAL = 140
+# gather's A1 status output as the top's timing ECO times it (status_free.tcl):
+# gather's A1 view at the slow corner gave 549 ps from its clock pin, which
+# the top's tree reaches at 177 ps, 305 ps after the top's mean arrival of
+# 421 ps; the port's driver then counts the top's wire once more
+export FHS_STATUS_ARRIVAL = 310
 export FHS_PARTITION_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export FHS_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 
@@ -149,3 +157,9 @@ export PRE_FINAL_REPORT_TCL = $(FHS_TOP_DIR)/layer_rc.tcl
 # later mean arrival (about 6 ps more on a scan input): at 20 ps the top met
 # by 3.3 ps and flat timing missed by 3.2 ps.
 export ECO_SETUP_MARGIN = 30
+# The ECO times the grant reserve on every load of the priority, free of its
+# ties (priority_eco.tcl). The repair after the tree keeps it only on the
+# gates behind the priority module's own tie: freed there as well, the
+# repair's new sizes moved the hold repair at global route to 2,760 buffers
+# (1,366 without), which overflowed.
+export ECO_REPAIR_TCL = $(FHS_TOP_DIR)/priority_eco.tcl

@@ -268,7 +268,8 @@ global_connect
 # the tie drives, through its inverter, carry the grant; paths through them
 # get a max delay that much under the period, so that setup repair leaves the
 # reserve and hold repair does not take it. The sign-off constraints keep the
-# plain period.
+# plain period. The gates behind the tie's copies are constant here; the
+# timing ECO on the routed top keeps the reserve on them (priority_free.tcl).
 set tie [get_cells -hierarchical *u_priority*]
 if { [llength $tie] != 1 } {
   utl::error FLW 76 "Expected one priority tie cell, found [llength $tie]."
