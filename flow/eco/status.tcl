@@ -44,6 +44,16 @@ foreach stage {1 2 3 4} {
 }
 set flags [eco_mean [list [eco_centre $clamp_forward] [eco_centre $clamp_backward]]]
 set gate(NAND2x1) [eco_nearest_spare NAND2x1 $flags $taken]
+lappend taken $gate(NAND2x1)
+# The NAND2's one net to the flop's group runs across the block, over
+# 100 um: driven by the NAND2 alone its slew at the far end was 364 ps at
+# the slow corner, over the 320 ps limit. Two spare inverters from the
+# group nearest the middle of the run repeat it.
+set middle [eco_mean [list [eco_centre $gate(NAND2x1)] [eco_centre $flop]]]
+set repeat_first [eco_nearest_spare INVx1 $middle $taken]
+lappend taken $repeat_first
+set repeat_second [eco_nearest_spare INVx1 [eco_centre $repeat_first] $taken]
+lappend taken $repeat_second
 set reset [eco_reset_near [eco_inst {reset_n$_DFF_P_}] [eco_centre $flop]]
 
 # REWIRING
@@ -67,7 +77,11 @@ eco_connect $gate(INVx1) A $held
 eco_connect $gate(INVx1) Y $status
 eco_connect $gate(NAND2x1) A [eco_pin_net $clamp_forward QN]
 eco_connect $gate(NAND2x1) B [eco_pin_net $clamp_backward QN]
-eco_connect $gate(NAND2x1) Y $clamp
+eco_connect $gate(NAND2x1) Y [set clamp_near [eco_new_net a1_clamp_near]]
+eco_connect $repeat_first A $clamp_near
+eco_connect $repeat_first Y [set clamp_low [eco_new_net a1_clamp_low]]
+eco_connect $repeat_second A $clamp_low
+eco_connect $repeat_second Y $clamp
 eco_connect $gate(NOR2x1) A $held
 eco_connect $gate(NOR2x1) B $delayed
 eco_connect $gate(NOR2x1) Y $kept
