@@ -502,6 +502,76 @@ are beside this file.
      -
      - 2,233 router markers
      - 5,639
+   * - top-18
+     - ``f6852d0``
+     - ``fhs_top``
+     - final
+     - +7.5
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 5,640
+   * - so-top18-routing, so-top18-lvs
+     - top-18
+     - ``fhs_top``
+     - sign-off, routing and LVS only
+     -
+     -
+     -
+     -
+     - 0 router markers, LVS passes
+     - 5,640
+   * - grant
+     - top-18, priority free in the repair after the tree
+     - ``fhs_top``
+     - detailed route, stopped
+     -
+     -
+     -
+     - 2,738 after hold repair at global route (2,760 buffers)
+     - 41,883 at iteration 2
+     -
+   * - scanhead
+     - top-18, chains starting on a top flop
+     - ``fhs_top``
+     - global route, stopped
+     -
+     -
+     -
+     - 8,289 hold buffers at global route
+     -
+     -
+   * - spares
+     - top-18, spare groups beside gather
+     - ``fhs_top``
+     - global route, stopped
+     -
+     -
+     -
+     - 4,397 hold buffers at global route
+     -
+     -
+   * - top-19
+     - ``9233fba``
+     - ``fhs_top``
+     - final
+     - +8.9
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 5,641
+   * - gather-a1-so1
+     - gather A1 at ``34ca203``
+     - ``fhs_gather``
+     - sign-off, whole, stopped after the drop check
+     - sign-off slack passes
+     -
+     -
+     -
+     - electrical: one slew of 364 ps (at most 320)
+     -
 
 top-4's flat timing across the levels misses by 10.3 ps at the slow corner,
 and the flow's final report, which loads both corners in one session, shows
@@ -525,6 +595,12 @@ after a port path lost 14.5 ps of hold to routing in top-8. slice-6 started
 at 62.0% by the project's floorplan check and passed sign-off, but top-10
 around it overflowed, so the slice went back to slice-5's outline and its
 63.0% start is listed.
+
+top-18 and top-19 follow the closure round: top-18 takes the abstracts
+that no longer block a pin's own wire (``top_lvs.rst``), top-19 the timing
+ECO that times the paths A1 opens (``a1_timing.rst``). grant, scanhead and
+spares were judged at global route and stopped; each moved the hold repair
+there, as top-11 did.
 
 top-11 to top-17 and the runs so-lvs9, ir-a and ir-b are the closure round
 after top-9 (``top_closure.rst``, ``top_lvs.rst``, ``top_ir.rst``). From

@@ -50,17 +50,43 @@ New class
 ---------
 
 The same run's routing check, the router's checker run afresh with the
-technology LEF's rules, now finds the top's wire ends too close to that
+technology LEF's rules, now found the top's wire ends too close to that
 metal::
 
     fail rules/Lef58EolKeepOut/M4: 758: _09580_ and inst:u_gather at 277.098 2.064 um ...
     fail rules/Lef58EolKeepOut/M6: 1475: _09578_ and inst:u_gather at 277.103 22.080 um ...
 
-Every marker lies on gather's east edge, within 0.09 um of the pins, where
-the top's wires end on pins at a pitch of 0.128 um and gather's own wires of
-the neighbouring nets reach the edge beside them. The flow's detailed router
-reported none of them. The metal was there before (the GDS held it and the
-trace found the shorts); the abstracts now show it. The cure lies in
-gather: a band along its pin edges that its own router keeps free of other
-nets' metal, or fewer pins a micron on that edge. Neither was built in this
-round, and the markers stand in ``signoff/pending``.
+Every marker is a point at the inner end of one of gather's east pins (on
+M4 at x = 277.098 um, where the pin of ``px0_credit`` runs from 277.098 to
+277.182 um). Read from the top's database, the blockage that touches each
+pin end has the pin's own width and track: it is the pin's own wire, which
+leaves the pin inwards. On a dense edge that wire lies inside the
+neighbouring pins' cutouts, so the rule above blocked it, and only the pin
+box itself was kept open; the checker then saw a blockage of no net
+abutting the end of a wire of the top. The router's own check in the flow
+does not count such an abutment; sign-off's checker does.
+
+Fix: nothing inside a net's own cutout is blocked for that net
+(``flow/common/abstract.tcl``). Another net's wire in the same place stays
+blocked, so the top still cannot lay a wire on it; the pin's own wire
+inside its cutout is the pin's net, which the top spaces from anything else
+as it spaces from the pin. Gather's abstract now blocks 933 shapes (from
+1,975), the slice's 40 as before; the placement views are unchanged byte
+for byte, so the top places and builds its tree as before (3,046 hold
+buffers after the tree, 1,366 at global route, as top-17).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - routing check
+     - LVS
+   * - top-so5
+     - top-17
+     - 2,233 end-of-line markers
+     - pass
+   * - so-top18-routing, so-top18-lvs
+     - top-18 (the fix alone)
+     - pass (the pending row's items gone)
+     - pass
