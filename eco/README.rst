@@ -62,38 +62,40 @@ Bench changes
   chained run passed on the patched RTL with seeds 1 to 6 and failed on the
   A0 RTL (the winner does not alternate).
 
-Open items
-----------
+Layouts and open items
+----------------------
 
-A1 is not signed off. Both scripts ran on the current A0 (top-17, gather-5)
-with ``make eco-level``: gather's status change took spare group
-``spare_1_4`` and 15 nets, the top's arbitration change the hub group
-(``spare_hub_SDFHx1_1`` 6.1 um from the tie) and 9 nets, each with no cell
-added, moved or resized.
+Both scripts run on the current A0 (top-19, gather-5) with
+``make eco-level``: gather's status change takes spare group ``spare_1_4``
+for the bit, ``spare_0_0`` for the NAND2 of the clamp flags and two
+inverters of ``spare_1_2`` that repeat the clamp net across the block (its
+slew was 364 ps against 320 ps without them), 18 nets in all; the top's
+arbitration change takes the hub group (``spare_hub_SDFHx1_1`` 6.1 um from
+the tie) and 9 nets. No cell is added, moved or resized. The timing of the
+paths that A1 opens and how A0 now keeps room for them is in
+``runs/a1_timing.rst``.
 
-* The top's A1 layout misses setup by 49.0 ps at the slow corner in the
-  flow's final report, from ``u_hub.u_request_queue0.head_valid`` through
-  the arbiter to the head clock gates of the write queues. In A0 the
-  priority is a tie, so these paths are constant and untimed. The 60 ps
-  reserve that the A0 flow keeps (``FHS_GRANT_RESERVE``) is set through the
-  gates that the priority module's own tie drives, but the floorplan gives
-  each load of a tie a copy of its own, and the gates behind the copies
-  (``_28586_`` among them) got no reserve; the A0 sign-off's 73.6 ps on the
-  path through ``_28589_`` says nothing of them. A0 needs the reserve on
-  every load that the synthesized netlist gives the priority, timed with
-  the priority free rather than constant, and then a new A0.
-* Gather's A1 layout meets the flow's timing (+19.8 ps setup, +6.2 ps hold).
-  Its ``[frozen]`` check (``--only frozen,goals``, run ga1-frozen) fails on
-  15 new V1 vias on the rewired pins, which the check counts under M1; the
-  requirement keeps M1 and what lies below it, and the GDS XOR is the check
-  of that. No exception has been written for them.
-* The goal ``cells_removed`` reads 1 at gather, while the instance lists of
-  the start and final databases are equal; its cause is not found.
-* On these layouts the GDS XOR below V1 found no difference at any level
-  (19 layers at the slice and gather, 21 at the top), and equivalence proved
-  gather's and the top's A1 netlists equal to the patched RTL
-  (``make eco-xor eco-equiv``), and the clock figures (SS 379.9 to 473.8 ps,
-  skew 93.9 ps) and every scan chain held after the change
-  (``make eco-checks``). The bench on the A1 netlists
-  (``make eco-bench``) and both A1 sign-offs beyond ``frozen`` and ``goals``
-  at gather were not run on this A0.
+* Gather's ``[frozen]`` check counts each new V1 via on a rewired spare pin
+  under M1. The requirement keeps M1 and what lies below it and changes the
+  vias above M1, and the GDS XOR below V1 finds M1 unchanged, so
+  ``signoff/fhs_gather_a1.toml`` lists those nets under ``except`` with that
+  reason (run ga1-frozen2: frozen and goals pass).
+* The tie that held ``spare_out[0]`` low in A0 stays in its place with its
+  output unconnected; the netlist comparison counts a cell without
+  connections as removed, so gather's goal allows one removed cell, with
+  that reason. The top's arbitration change leaves the tie copy of the
+  priority's AO21 load unconnected in the same way.
+* The top's A1 route moves neighbouring nets: sign-off's ``[frozen]``
+  comparison finds 232 nets rerouted (the change's 9 and 223 more round the
+  hub spare group) and new V1 vias on 25 of them, against the A1 rule that
+  only the change's nets move and the goal of 20. The router starts from
+  97 violations of the 9 new routes and clears them by moving the wires
+  beside them. Three cures were tried on the same A0 and not kept: every
+  other net under dont_touch (the route left a loop on a held scan-enable
+  net, which failed the script's wiring check), every net but those of the
+  used spare group under dont_touch (232 nets moved all the same), and
+  every other net named to give way last (157 nets moved, a clock net
+  among them). M1 and
+  what lies below it are unchanged (GDS XOR). Both items stand in
+  ``signoff/pending``.
+* The A1 sign-offs are listed in ``runs/README.rst`` with their verdicts.

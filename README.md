@@ -18,36 +18,28 @@ integration).
 
 ## Status
 
-The design is not signed off. Slice and gather are at full function, and
-each gave SIGNOFF PASS in a whole sign-off run on its current layout
-(slice-so7 and gather-so6 at commit `6a44232`, on the slice-5 and gather-5
-layouts; 27 checks each, figures in `runs/signoff.csv`). The top's whole
-run top-so5 on the top-17 layout (commit `0ec8532`) passes every check but
-one: slack, clocks, electrical, crossings, bench, coverage, mutants,
-equivalence, gate simulation, power, the static drop (now within the top's
-2.0% on both nets) and LVS (the six shorts of top-9 are gone). The router's
-own check, run afresh by sign-off, finds 2,233 end-of-line keep-out markers
-on M4 and M6 where the top's wires end on gather's pins along its east
-edge: the abstracts now show gather's own metal beside those pins, which
-ended the shorts, and at a pin pitch of 0.128 um the top's wire ends stand
-inside its keep-out (`runs/top_lvs.rst`). What is still open stands in
-`signoff/pending`: those markers, the project's own flat timing across the
-levels (-3.5 ps on `scan_in[0]` into slice 0, from -20.6 ps), the top's
-spare reach beside gather (21.1 um) and the slice's start at 63.0% by the
-project's floorplan check. The closure round is in `runs/top_closure.rst`.
+Revision A0 gives SIGNOFF PASS at every level in a whole sign-off run on
+its current layout: slice-so7 and gather-so6 (commit `6a44232`, the slice-5
+and gather-5 layouts, 27 checks each) and top-so6 (commit `9233fba`, the
+top-19 layout, 29 checks; `runs/top_signoff_so6.rst`). The top's last open
+class, 2,233 end-of-line markers of the router's check at gather's east
+pins, came from the abstracts blocking each pin's own wire inside its
+neighbours' cutouts; they no longer do (`runs/top_lvs.rst`). These runs
+were made one level at a time, not by one `make signoff` from a clean
+checkout. The project's own checks on top-19: clocks and scan pass, flat
+timing across the levels misses by 0.4 ps at the slow corner on
+`scan_in[0]` into slice 0 (listed). Also listed in `signoff/pending`: the
+top's spare reach beside gather (21.1 um) and the slice's start at 63.0%
+by the project's floorplan check.
 
-A1 is not signed off. Both A1 scripts ran on this A0 with no cell added,
-moved or resized: the GDS XOR below V1 shows no difference at any level,
-equivalence proves gather's and the top's A1 netlists equal to the patched
-RTL, and the clock figures and every scan chain hold after the change
-(`make eco-xor eco-equiv eco-checks`). Gather's A1 layout met the flow's
-timing (+19.8 ps setup, +6.2 ps hold) and its sign-off's frozen check
-counts the 15 new V1 vias on the rewired pins under M1; the top's A1 layout
-misses setup by
-49 ps at the slow corner, on paths through the arbiter that the A0 tie held
-constant, since A0's 60 ps reserve reached only the gate that the priority
-module's own tie drives and not the copies of the tie that the floorplan
-gave its other loads (`eco/README.rst`).
+A1 is not signed off yet. Both A1 scripts run on this A0 with no cell
+added, moved or resized, and both A1 layouts meet the flow's timing (top
++8.9 ps setup, +5.3 ps hold; gather +19.8 ps, +6.2 ps): A0's timing ECO now
+times the paths that A1 opens, on every load of the priority and on
+gather's status output (`runs/a1_timing.rst`), and the clamp net in
+gather's A1 is repeated by two spare inverters. The top's A1 route moves
+223 neighbouring nets besides its own 9, against the A1 rule that only the
+change's nets move (`eco/README.rst`).
 
 RTL freeze: commit `c945bc1` (the variable-rate tile format of the slice and
 the tile-write port's input register), lifted from `6e34351` for that
@@ -72,21 +64,21 @@ estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 740.7 ps | slice +22.0 ps, gather +19.3 ps, top +3.3 ps (sign-off slack check); flat across the levels -3.5 ps on `scan_in[0]` (listed) | slice-so7, gather-so6, top-so5, `make check-flat` on top-17 |
-| hold at SS and FF | met | slice +8.9 ps, gather +6.2 ps, top +6.6 ps (sign-off); flat +20.7 ps | slice-so7, gather-so6, top-so5, `make check-flat` on top-17 |
-| register-port clock | 200 MHz, asynchronous | crossings synchronized or qualified and bounded by one core period | top-so5 |
-| scan shift | 100 MHz, 8 chains a partition, 9 at the top | every chain shifts with the right length and inversion at every level | `make check-scan` on top-17 |
-| insertion delay and skew | at most 640 ps, skew within 120 ps | 379.9 to 473.7 ps, skew 93.9 ps (SS); 216.8 to 268.8 ps, skew 52.0 ps (FF) | `make check-clocks` on top-17 |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 740.7 ps | slice +22.0 ps, gather +19.3 ps, top +8.9 ps (sign-off slack check); flat across the levels -0.4 ps on `scan_in[0]` (listed) | slice-so7, gather-so6, top-so6, `make check-flat` on top-19 |
+| hold at SS and FF | met | slice +8.9 ps, gather +6.2 ps, top +5.3 ps (sign-off); flat +4.7 ps | slice-so7, gather-so6, top-so6, `make check-flat` on top-19 |
+| register-port clock | 200 MHz, asynchronous | crossings synchronized or qualified and bounded by one core period | top-so6 |
+| scan shift | 100 MHz, 8 chains a partition, 9 at the top | every chain shifts with the right length and inversion at every level | `make check-scan` on top-19 |
+| insertion delay and skew | at most 640 ps, skew within 120 ps | 379.2 to 470.6 ps, skew 91.5 ps (SS); 216.1 to 267.1 ps, skew 51.0 ps (FF) | `make check-clocks` on top-19 |
 | rate | one pair every 8 cycles at 16 lanes | 8.000 cycles a pair (16.000 at 8 lanes) | bench workload |
 | latency, vector to first pixels | at most 20 cycles | 19 cycles | bench workload |
-| SLVT share | at most 25% of cells | slice 8.6%, gather 10.6%, top 5.8% | own check, top from the top-17 report |
+| SLVT share | at most 25% of cells | slice 8.6%, gather 10.6%, top 5.8% | own check, top from the top-19 report |
 | utilization at start | 62% | slice 63.0% (listed), gather 62.0% | own check on slice-5, gather-5 |
-| channels between partitions | at most 12 um | 11.97 um | own check on top-17 |
+| channels between partitions | at most 12 um | 11.97 um | own check on top-19 |
 | routing layers | M6 in partitions, M7 at the top, M8 and M9 power | as specified | own check |
-| DRC, LVS, the router's check | no marker | slice and gather pass all three; top LVS and DRC pass (the deck on 186 of 928 windows), the router's check 2,233 end-of-line keep-out markers at gather's east pins (listed) | slice-so7, gather-so6, top-so5 |
-| A1 grant reserve | 60 ps of setup at SS on the priority's paths | 73.6 ps through the gate of the priority module's own tie (top-9); the paths behind its copies are constant in A0 and miss by 49.0 ps in the A1 layout | sign-off timing files of top-so4, A1 flow report on top-17 |
-| static IR drop | 0.5% in each partition, 2.0% at the top | slice 0.18%, gather 0.21%; top 1.88% VDD, 1.93% VSS, at gather (estimates) | slice-so7, gather-so6, top-so5 |
-| spare cells | 2 to 3% of cell area, every point within 20 um | slice and gather within 2 to 3% and 20 um; top 2.49%, one point 21.1 um from a group (listed) | own check on the top-9 placement, which top-17 keeps |
+| DRC, LVS, the router's check | no marker | every level passes all three (at the top the deck ran on 186 of 928 windows) | slice-so7, gather-so6, top-so6 |
+| A1 grant reserve | 60 ps of setup at SS on the priority's paths | met on every load of the priority with 17.0 ps over the reserve at the ECO's extraction of top-19; the A1 layout meets setup by 8.9 ps overall | timing ECO log of top-19, A1 flow report on top-19 |
+| static IR drop | 0.5% in each partition, 2.0% at the top | slice 0.18%, gather 0.21%; top 1.88% VDD, 1.93% VSS, at gather (estimates) | slice-so7, gather-so6, top-so6 |
+| spare cells | 2 to 3% of cell area, every point within 20 um | slice and gather within 2 to 3% and 20 um; top 2.49%, one point 21.1 um from a group (listed) | own check on the top-9 placement, which top-19 keeps |
 | cells | about 305,000 planned | 95,400 synthesized (4 x 11,525 + 26,334 + 23,021) at LANES 16 | synthesis |
 
 The design is much smaller than the plan's estimate. Nothing was added to
