@@ -195,7 +195,8 @@ and VSS alternate along every row and every column.
        pins (estimate, typical-only SRAM models)
      - 1.88% on VDD (13.2 mV) and 1.93% on VSS (13.5 mV), both at gather,
        and 1.70 to 1.74% at the slices, at 0.7 V with the partitions' own
-       powers (68.66 mW a slice, 30.65 mW for gather; sign-off run top-so5)
+       powers (68.66 mW a slice, 30.65 mW for gather; sign-off run top-so5;
+       top-so6 reads the same at gather)
 
 The block needs micro-bumps at 40 um or finer. The pitch and the array
 follow the floorplan, so a resized partition moves them; the figures above
@@ -277,6 +278,12 @@ The slice is the same in both revisions.
        the cycle of that read sets it again; a core reset clears it and a
        register-port reset leaves it
      - gather
+
+A1's top route also moves wires of 223 nets beside the hub spare group
+above M1 (listed in ``signoff/pending``); its cells and M1 are A0's. Both
+A1 layouts meet timing in the flow (top +8.9 ps setup and +5.3 ps hold,
+gather +19.8 ps and +6.2 ps), since A0's timing ECO times the paths that
+A1 opens (``runs/a1_timing.rst``).
 
 The hand-off views of both revisions have the same names, pins and
 constraints. ``make handoff REV=A1`` collects those of A1, with the slice's

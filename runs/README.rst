@@ -572,13 +572,34 @@ are beside this file.
      -
      - electrical: one slew of 364 ps (at most 320)
      -
+   * - top-so6
+     - top-19
+     - ``fhs_top``
+     - sign-off, whole
+     - +8.9
+     - 0
+     - +5.3
+     -
+     - 0 (SIGNOFF PASS)
+     - 5,641
+   * - gather-a1-so2
+     - gather A1 at ``e9f7281`` on gather-5
+     - ``fhs_gather``
+     - sign-off, whole (A1)
+     - +19.8
+     - 0
+     - +6.2
+     -
+     - 0 (SIGNOFF PASS)
+     - 7,194
 
 top-4's flat timing across the levels misses by 10.3 ps at the slow corner,
 and the flow's final report, which loads both corners in one session, shows
 -2.2 ps of hold. The gather-2 miss of 3.4 ps is the flow's own estimate after the final
 stage; at global route it reads +13.8 ps and sign-off's extraction +32 ps on
 the same layout. ``signoff.csv`` holds the figures of the last whole
-sign-off run of each level, written with ``--record``; the top's is top-so5's.
+sign-off run of each level, written with ``--record``; the top's is top-so6's and
+gather's A1 gather-a1-so2's.
 
 The final report now times the final layout as sign-off does, in OpenROAD
 with OpenRCX parasitics and one session a mode and corner

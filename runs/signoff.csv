@@ -18,6 +18,25 @@ fhs_gather,setup_slack_ns,0.019295
 fhs_gather,synth_cells,26332
 fhs_gather,timed_endpoints,54446
 fhs_gather,wire_length_um,386926
+fhs_gather_a1,bench_cycles_per_pair,8
+fhs_gather_a1,bench_lanes,16
+fhs_gather_a1,bench_latency_cycles,19
+fhs_gather_a1,bench_steady_from_ns,2957.4
+fhs_gather_a1,bench_steady_to_ns,5367.6
+fhs_gather_a1,bench_tw_cycles_per_write_four_slices,1.978
+fhs_gather_a1,bench_tw_cycles_per_write_one_slice,6.884
+fhs_gather_a1,cell_area_um2,7193.7
+fhs_gather_a1,core_area_um2,9994.07
+fhs_gather_a1,die_area_um2,11431.9
+fhs_gather_a1,excepted_endpoints,0
+fhs_gather_a1,exceptions,4
+fhs_gather_a1,hold_slack_ns,0.006195
+fhs_gather_a1,period_ns,0.7407
+fhs_gather_a1,power_mw,30.6482
+fhs_gather_a1,setup_slack_ns,0.019768
+fhs_gather_a1,synth_cells,26308
+fhs_gather_a1,timed_endpoints,54450
+fhs_gather_a1,wire_length_um,387148
 fhs_slice,bench_cycles_per_pair,8
 fhs_slice,bench_lanes,16
 fhs_slice,bench_latency_cycles,19
