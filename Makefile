@@ -254,9 +254,10 @@ runs/layout.png: build/fhs_top/routed.png
 	convert $< -resize 560x -colors 64 $@
 
 # SUPPLY SOURCES
-# The top's bump sources in signoff/fhs_top.toml are generated: the power
-# grid script writes them from the die (build/fhs_top/bumps.toml), and this
-# rule copies them over the [power.sources] table.
+# The top's bump sources in signoff/fhs_top.toml and fhs_top_a1.toml are
+# generated: the power grid script writes them from the die
+# (build/fhs_top/bumps.toml), and this rule copies them over the
+# [power.sources] table of each.
 .PHONY: bump-sources
 bump-sources: build/fhs_top/route.done
 	python3 -c 'import re, sys; \
@@ -265,6 +266,12 @@ bump-sources: build/fhs_top/route.done
 		new, count = re.subn(r"\[power\.sources\]\n(?:[A-Z]+ = .*\n)+", lambda match: sources, config); \
 		sys.exit("no [power.sources] table in " + sys.argv[1]) if count != 1 else open(sys.argv[1], "w").write(new)' \
 		signoff/fhs_top.toml build/fhs_top/bumps.toml
+	python3 -c 'import re, sys; \
+		config = open(sys.argv[1]).read(); \
+		sources = open(sys.argv[2]).read().strip() + "\n"; \
+		new, count = re.subn(r"\[power\.sources\]\n(?:[A-Z]+ = .*\n)+", lambda match: sources, config); \
+		sys.exit("no [power.sources] table in " + sys.argv[1]) if count != 1 else open(sys.argv[1], "w").write(new)' \
+		signoff/fhs_top_a1.toml build/fhs_top/bumps.toml
 
 # WHOLE SIGN-OFF
 # Every level to its final layout, then the sign-off command at each level,

@@ -148,5 +148,5 @@ max = 20
 mode = "func"
 
 [power.sources]
-VDD = [["M9", 18.000, 12.000], ["M9", 18.000, 18.000], ["M9", 18.000, 24.000], ["M9", 18.000, 48.000], ["M9", 18.000, 54.000], ["M9", 18.000, 60.000], ["M9", 18.000, 84.000], ["M9", 18.000, 90.000], ["M9", 18.000, 96.000], ["M9", 18.000, 120.000], ["M9", 18.000, 126.000], ["M9", 18.000, 132.000], ["M9", 18.000, 156.000], ["M9", 18.000, 162.000], ["M9", 18.000, 168.000], ["M9", 18.000, 192.000], ["M9", 18.000, 198.000], ["M9", 18.000, 204.000], ["M9", 18.000, 228.000], ["M9", 18.000, 234.000], ["M9", 18.000, 240.000], ["M9", 54.000, 12.000], ["M9", 54.000, 18.000], ["M9", 54.000, 24.000], ["M9", 54.000, 48.000], ["M9", 54.000, 54.000], ["M9", 54.000, 60.000], ["M9", 54.000, 84.000], ["M9", 54.000, 90.000], ["M9", 54.000, 96.000], ["M9", 54.000, 120.000], ["M9", 54.000, 126.000], ["M9", 54.000, 132.000], ["M9", 54.000, 156.000], ["M9", 54.000, 162.000], ["M9", 54.000, 168.000], ["M9", 54.000, 192.000], ["M9", 54.000, 198.000], ["M9", 54.000, 204.000], ["M9", 54.000, 228.000], ["M9", 54.000, 234.000], ["M9", 54.000, 240.000], ["M9", 90.000, 12.000], ["M9", 90.000, 18.000], ["M9", 90.000, 24.000], ["M9", 90.000, 48.000], ["M9", 90.000, 54.000], ["M9", 90.000, 60.000], ["M9", 90.000, 84.000], ["M9", 90.000, 90.000], ["M9", 90.000, 96.000], ["M9", 90.000, 120.000], ["M9", 90.000, 126.000], ["M9", 90.000, 132.000], ["M9", 90.000, 156.000], ["M9", 90.000, 162.000], ["M9", 90.000, 168.000], ["M9", 90.000, 192.000], ["M9", 90.000, 198.000], ["M9", 90.000, 204.000], ["M9", 90.000, 228.000], ["M9", 90.000, 234.000], ["M9", 90.000, 240.000], ["M9", 126.000, 12.000], ["M9", 126.000, 18.000], ["M9", 126.000, 24.000], ["M9", 126.000, 48.000], ["M9", 126.000, 54.000], ["M9", 126.000, 60.000], ["M9", 126.000, 84.000], ["M9", 126.000, 90.000], ["M9", 126.000, 96.000], ["M9", 126.000, 120.000], ["M9", 126.000, 126.000], ["M9", 126.000, 132.000], ["M9", 126.000, 156.000], ["M9", 126.000, 162.000], ["M9", 126.000, 168.000], ["M9", 126.000, 192.000], ["M9", 126.000, 198.000], ["M9", 126.000, 204.000], ["M9", 126.000, 228.000], ["M9", 126.000, 234.000], ["M9", 126.000, 240.000], ["M9", 162.000, 12.000], ["M9", 162.000, 18.000], ["M9", 162.000, 24.000], ["M9", 162.000, 48.000], ["M9", 162.000, 54.000], ["M9", 162.000, 60.000], ["M9", 162.000, 84.000], ["M9", 162.000, 90.000], ["M9", 162.000, 96.000], ["M9", 162.000, 120.000], ["M9", 162.000, 126.000], ["M9", 162.000, 132.000], ["M9", 162.000, 156.000], ["M9", 162.000, 162.000], ["M9", 162.000, 168.000], ["M9", 162.000, 192.000], ["M9", 162.000, 198.000], ["M9", 162.000, 204.000], ["M9", 162.000, 228.000], ["M9", 162.000, 234.000], ["M9", 162.000, 240.000], ["M9", 198.000, 12.000], ["M9", 198.000, 18.000], ["M9", 198.000, 24.000], ["M9", 198.000, 48.000], ["M9", 198.000, 54.000], ["M9", 198.000, 60.000], ["M9", 198.000, 84.000], ["M9", 198.000, 90.000], ["M9", 198.000, 96.000], ["M9", 198.000, 120.000], ["M9", 198.000, 126.000], ["M9", 198.000, 132.000], ["M9", 198.000, 156.000], ["M9", 198.000, 162.000], ["M9", 198.000, 168.000], ["M9", 198.000, 192.000], ["M9", 198.000, 198.000], ["M9", 198.000, 204.000], ["M9", 198.000, 228.000], ["M9", 198.000, 234.000], ["M9", 198.000, 240.000], ["M9", 234.000, 12.000], ["M9", 234.000, 18.000], ["M9", 234.000, 24.000], ["M9", 234.000, 48.000], ["M9", 234.000, 54.000], ["M9", 234.000, 60.000], ["M9", 234.000, 84.000], ["M9", 234.000, 90.000], ["M9", 234.000, 96.000], ["M9", 234.000, 120.000], ["M9", 234.000, 126.000], ["M9", 234.000, 132.000], ["M9", 234.000, 156.000], ["M9", 234.000, 162.000], ["M9", 234.000, 168.000], ["M9", 234.000, 192.000], ["M9", 234.000, 198.000], ["M9", 234.000, 204.000], ["M9", 234.000, 228.000], ["M9", 234.000, 234.000], ["M9", 234.000, 240.000], ["M9", 270.000, 12.000], ["M9", 270.000, 18.000], ["M9", 270.000, 24.000], ["M9", 270.000, 48.000], ["M9", 270.000, 54.000], ["M9", 270.000, 60.000], ["M9", 270.000, 84.000], ["M9", 270.000, 90.000], ["M9", 270.000, 96.000], ["M9", 270.000, 120.000], ["M9", 270.000, 126.000], ["M9", 270.000, 132.000], ["M9", 270.000, 156.000], ["M9", 270.000, 162.000], ["M9", 270.000, 168.000], ["M9", 270.000, 192.000], ["M9", 270.000, 198.000], ["M9", 270.000, 204.000], ["M9", 270.000, 228.000], ["M9", 270.000, 234.000], ["M9", 270.000, 240.000], ["M9", 306.000, 12.000], ["M9", 306.000, 18.000], ["M9", 306.000, 24.000], ["M9", 306.000, 48.000], ["M9", 306.000, 54.000], ["M9", 306.000, 60.000], ["M9", 306.000, 84.000], ["M9", 306.000, 90.000], ["M9", 306.000, 96.000], ["M9", 306.000, 120.000], ["M9", 306.000, 126.000], ["M9", 306.000, 132.000], ["M9", 306.000, 156.000], ["M9", 306.000, 162.000], ["M9", 306.000, 168.000], ["M9", 306.000, 192.000], ["M9", 306.000, 198.000], ["M9", 306.000, 204.000], ["M9", 306.000, 228.000], ["M9", 306.000, 234.000], ["M9", 306.000, 240.000]]
-VSS = [["M9", 36.000, 30.000], ["M9", 36.000, 36.000], ["M9", 36.000, 42.000], ["M9", 36.000, 66.000], ["M9", 36.000, 72.000], ["M9", 36.000, 78.000], ["M9", 36.000, 102.000], ["M9", 36.000, 108.000], ["M9", 36.000, 114.000], ["M9", 36.000, 138.000], ["M9", 36.000, 144.000], ["M9", 36.000, 150.000], ["M9", 36.000, 174.000], ["M9", 36.000, 180.000], ["M9", 36.000, 186.000], ["M9", 36.000, 210.000], ["M9", 36.000, 216.000], ["M9", 36.000, 222.000], ["M9", 36.000, 246.000], ["M9", 36.000, 252.000], ["M9", 36.000, 258.000], ["M9", 72.000, 30.000], ["M9", 72.000, 36.000], ["M9", 72.000, 42.000], ["M9", 72.000, 66.000], ["M9", 72.000, 72.000], ["M9", 72.000, 78.000], ["M9", 72.000, 102.000], ["M9", 72.000, 108.000], ["M9", 72.000, 114.000], ["M9", 72.000, 138.000], ["M9", 72.000, 144.000], ["M9", 72.000, 150.000], ["M9", 72.000, 174.000], ["M9", 72.000, 180.000], ["M9", 72.000, 186.000], ["M9", 72.000, 210.000], ["M9", 72.000, 216.000], ["M9", 72.000, 222.000], ["M9", 72.000, 246.000], ["M9", 72.000, 252.000], ["M9", 72.000, 258.000], ["M9", 108.000, 30.000], ["M9", 108.000, 36.000], ["M9", 108.000, 42.000], ["M9", 108.000, 66.000], ["M9", 108.000, 72.000], ["M9", 108.000, 78.000], ["M9", 108.000, 102.000], ["M9", 108.000, 108.000], ["M9", 108.000, 114.000], ["M9", 108.000, 138.000], ["M9", 108.000, 144.000], ["M9", 108.000, 150.000], ["M9", 108.000, 174.000], ["M9", 108.000, 180.000], ["M9", 108.000, 186.000], ["M9", 108.000, 210.000], ["M9", 108.000, 216.000], ["M9", 108.000, 222.000], ["M9", 108.000, 246.000], ["M9", 108.000, 252.000], ["M9", 108.000, 258.000], ["M9", 144.000, 30.000], ["M9", 144.000, 36.000], ["M9", 144.000, 42.000], ["M9", 144.000, 66.000], ["M9", 144.000, 72.000], ["M9", 144.000, 78.000], ["M9", 144.000, 102.000], ["M9", 144.000, 108.000], ["M9", 144.000, 114.000], ["M9", 144.000, 138.000], ["M9", 144.000, 144.000], ["M9", 144.000, 150.000], ["M9", 144.000, 174.000], ["M9", 144.000, 180.000], ["M9", 144.000, 186.000], ["M9", 144.000, 210.000], ["M9", 144.000, 216.000], ["M9", 144.000, 222.000], ["M9", 144.000, 246.000], ["M9", 144.000, 252.000], ["M9", 144.000, 258.000], ["M9", 180.000, 30.000], ["M9", 180.000, 36.000], ["M9", 180.000, 42.000], ["M9", 180.000, 66.000], ["M9", 180.000, 72.000], ["M9", 180.000, 78.000], ["M9", 180.000, 102.000], ["M9", 180.000, 108.000], ["M9", 180.000, 114.000], ["M9", 180.000, 138.000], ["M9", 180.000, 144.000], ["M9", 180.000, 150.000], ["M9", 180.000, 174.000], ["M9", 180.000, 180.000], ["M9", 180.000, 186.000], ["M9", 180.000, 210.000], ["M9", 180.000, 216.000], ["M9", 180.000, 222.000], ["M9", 180.000, 246.000], ["M9", 180.000, 252.000], ["M9", 180.000, 258.000], ["M9", 216.000, 30.000], ["M9", 216.000, 36.000], ["M9", 216.000, 42.000], ["M9", 216.000, 66.000], ["M9", 216.000, 72.000], ["M9", 216.000, 78.000], ["M9", 216.000, 102.000], ["M9", 216.000, 108.000], ["M9", 216.000, 114.000], ["M9", 216.000, 138.000], ["M9", 216.000, 144.000], ["M9", 216.000, 150.000], ["M9", 216.000, 174.000], ["M9", 216.000, 180.000], ["M9", 216.000, 186.000], ["M9", 216.000, 210.000], ["M9", 216.000, 216.000], ["M9", 216.000, 222.000], ["M9", 216.000, 246.000], ["M9", 216.000, 252.000], ["M9", 216.000, 258.000], ["M9", 252.000, 30.000], ["M9", 252.000, 36.000], ["M9", 252.000, 42.000], ["M9", 252.000, 66.000], ["M9", 252.000, 72.000], ["M9", 252.000, 78.000], ["M9", 252.000, 102.000], ["M9", 252.000, 108.000], ["M9", 252.000, 114.000], ["M9", 252.000, 138.000], ["M9", 252.000, 144.000], ["M9", 252.000, 150.000], ["M9", 252.000, 174.000], ["M9", 252.000, 180.000], ["M9", 252.000, 186.000], ["M9", 252.000, 210.000], ["M9", 252.000, 216.000], ["M9", 252.000, 222.000], ["M9", 252.000, 246.000], ["M9", 252.000, 252.000], ["M9", 252.000, 258.000], ["M9", 288.000, 30.000], ["M9", 288.000, 36.000], ["M9", 288.000, 42.000], ["M9", 288.000, 66.000], ["M9", 288.000, 72.000], ["M9", 288.000, 78.000], ["M9", 288.000, 102.000], ["M9", 288.000, 108.000], ["M9", 288.000, 114.000], ["M9", 288.000, 138.000], ["M9", 288.000, 144.000], ["M9", 288.000, 150.000], ["M9", 288.000, 174.000], ["M9", 288.000, 180.000], ["M9", 288.000, 186.000], ["M9", 288.000, 210.000], ["M9", 288.000, 216.000], ["M9", 288.000, 222.000], ["M9", 288.000, 246.000], ["M9", 288.000, 252.000], ["M9", 288.000, 258.000]]
+VDD = [["M9", 16.500, 11.432], ["M9", 16.500, 18.182], ["M9", 16.500, 24.932], ["M9", 22.500, 11.432], ["M9", 22.500, 18.182], ["M9", 22.500, 24.932], ["M9", 28.500, 11.432], ["M9", 28.500, 18.182], ["M9", 28.500, 24.932], ["M9", 16.500, 82.505], ["M9", 16.500, 89.255], ["M9", 16.500, 96.005], ["M9", 22.500, 82.505], ["M9", 22.500, 89.255], ["M9", 22.500, 96.005], ["M9", 28.500, 82.505], ["M9", 28.500, 89.255], ["M9", 28.500, 96.005], ["M9", 16.500, 153.578], ["M9", 16.500, 160.328], ["M9", 16.500, 167.078], ["M9", 22.500, 153.578], ["M9", 22.500, 160.328], ["M9", 22.500, 167.078], ["M9", 28.500, 153.578], ["M9", 28.500, 160.328], ["M9", 28.500, 167.078], ["M9", 16.500, 224.651], ["M9", 16.500, 231.401], ["M9", 16.500, 238.151], ["M9", 22.500, 224.651], ["M9", 22.500, 231.401], ["M9", 22.500, 238.151], ["M9", 28.500, 224.651], ["M9", 28.500, 231.401], ["M9", 28.500, 238.151], ["M9", 52.500, 46.969], ["M9", 52.500, 53.719], ["M9", 52.500, 60.469], ["M9", 58.500, 46.969], ["M9", 58.500, 53.719], ["M9", 58.500, 60.469], ["M9", 64.500, 46.969], ["M9", 64.500, 53.719], ["M9", 64.500, 60.469], ["M9", 52.500, 118.042], ["M9", 52.500, 124.792], ["M9", 52.500, 131.542], ["M9", 58.500, 118.042], ["M9", 58.500, 124.792], ["M9", 58.500, 131.542], ["M9", 64.500, 118.042], ["M9", 64.500, 124.792], ["M9", 64.500, 131.542], ["M9", 52.500, 189.115], ["M9", 52.500, 195.865], ["M9", 52.500, 202.615], ["M9", 58.500, 189.115], ["M9", 58.500, 195.865], ["M9", 58.500, 202.615], ["M9", 64.500, 189.115], ["M9", 64.500, 195.865], ["M9", 64.500, 202.615], ["M9", 52.500, 260.188], ["M9", 52.500, 266.938], ["M9", 52.500, 273.688], ["M9", 58.500, 260.188], ["M9", 58.500, 266.938], ["M9", 58.500, 273.688], ["M9", 64.500, 260.188], ["M9", 64.500, 266.938], ["M9", 64.500, 273.688], ["M9", 88.500, 11.432], ["M9", 88.500, 18.182], ["M9", 88.500, 24.932], ["M9", 94.500, 11.432], ["M9", 94.500, 18.182], ["M9", 94.500, 24.932], ["M9", 100.500, 11.432], ["M9", 100.500, 18.182], ["M9", 100.500, 24.932], ["M9", 88.500, 82.505], ["M9", 88.500, 89.255], ["M9", 88.500, 96.005], ["M9", 94.500, 82.505], ["M9", 94.500, 89.255], ["M9", 94.500, 96.005], ["M9", 100.500, 82.505], ["M9", 100.500, 89.255], ["M9", 100.500, 96.005], ["M9", 88.500, 153.578], ["M9", 88.500, 160.328], ["M9", 88.500, 167.078], ["M9", 94.500, 153.578], ["M9", 94.500, 160.328], ["M9", 94.500, 167.078], ["M9", 100.500, 153.578], ["M9", 100.500, 160.328], ["M9", 100.500, 167.078], ["M9", 88.500, 224.651], ["M9", 88.500, 231.401], ["M9", 88.500, 238.151], ["M9", 94.500, 224.651], ["M9", 94.500, 231.401], ["M9", 94.500, 238.151], ["M9", 100.500, 224.651], ["M9", 100.500, 231.401], ["M9", 100.500, 238.151], ["M9", 124.500, 46.969], ["M9", 124.500, 53.719], ["M9", 124.500, 60.469], ["M9", 130.500, 46.969], ["M9", 130.500, 53.719], ["M9", 130.500, 60.469], ["M9", 136.500, 46.969], ["M9", 136.500, 53.719], ["M9", 136.500, 60.469], ["M9", 124.500, 118.042], ["M9", 124.500, 124.792], ["M9", 124.500, 131.542], ["M9", 130.500, 118.042], ["M9", 130.500, 124.792], ["M9", 130.500, 131.542], ["M9", 136.500, 118.042], ["M9", 136.500, 124.792], ["M9", 136.500, 131.542], ["M9", 124.500, 189.115], ["M9", 124.500, 195.865], ["M9", 124.500, 202.615], ["M9", 130.500, 189.115], ["M9", 130.500, 195.865], ["M9", 130.500, 202.615], ["M9", 136.500, 189.115], ["M9", 136.500, 195.865], ["M9", 136.500, 202.615], ["M9", 124.500, 260.188], ["M9", 124.500, 266.938], ["M9", 124.500, 273.688], ["M9", 130.500, 260.188], ["M9", 130.500, 266.938], ["M9", 130.500, 273.688], ["M9", 136.500, 260.188], ["M9", 136.500, 266.938], ["M9", 136.500, 273.688], ["M9", 160.500, 11.432], ["M9", 160.500, 18.182], ["M9", 160.500, 24.932], ["M9", 166.500, 11.432], ["M9", 166.500, 18.182], ["M9", 166.500, 24.932], ["M9", 172.500, 11.432], ["M9", 172.500, 18.182], ["M9", 172.500, 24.932], ["M9", 160.500, 82.505], ["M9", 160.500, 89.255], ["M9", 160.500, 96.005], ["M9", 166.500, 82.505], ["M9", 166.500, 89.255], ["M9", 166.500, 96.005], ["M9", 172.500, 82.505], ["M9", 172.500, 89.255], ["M9", 172.500, 96.005], ["M9", 160.500, 153.578], ["M9", 160.500, 160.328], ["M9", 160.500, 167.078], ["M9", 166.500, 153.578], ["M9", 166.500, 160.328], ["M9", 166.500, 167.078], ["M9", 172.500, 153.578], ["M9", 172.500, 160.328], ["M9", 172.500, 167.078], ["M9", 160.500, 224.651], ["M9", 160.500, 231.401], ["M9", 160.500, 238.151], ["M9", 166.500, 224.651], ["M9", 166.500, 231.401], ["M9", 166.500, 238.151], ["M9", 172.500, 224.651], ["M9", 172.500, 231.401], ["M9", 172.500, 238.151], ["M9", 196.500, 46.969], ["M9", 196.500, 53.719], ["M9", 196.500, 60.469], ["M9", 202.500, 46.969], ["M9", 202.500, 53.719], ["M9", 202.500, 60.469], ["M9", 208.500, 46.969], ["M9", 208.500, 53.719], ["M9", 208.500, 60.469], ["M9", 196.500, 118.042], ["M9", 196.500, 124.792], ["M9", 196.500, 131.542], ["M9", 202.500, 118.042], ["M9", 202.500, 124.792], ["M9", 202.500, 131.542], ["M9", 208.500, 118.042], ["M9", 208.500, 124.792], ["M9", 208.500, 131.542], ["M9", 196.500, 189.115], ["M9", 196.500, 195.865], ["M9", 196.500, 202.615], ["M9", 202.500, 189.115], ["M9", 202.500, 195.865], ["M9", 202.500, 202.615], ["M9", 208.500, 189.115], ["M9", 208.500, 195.865], ["M9", 208.500, 202.615], ["M9", 196.500, 260.188], ["M9", 196.500, 266.938], ["M9", 196.500, 273.688], ["M9", 202.500, 260.188], ["M9", 202.500, 266.938], ["M9", 202.500, 273.688], ["M9", 208.500, 260.188], ["M9", 208.500, 266.938], ["M9", 208.500, 273.688], ["M9", 232.500, 11.432], ["M9", 232.500, 18.182], ["M9", 232.500, 24.932], ["M9", 238.500, 11.432], ["M9", 238.500, 18.182], ["M9", 238.500, 24.932], ["M9", 244.500, 11.432], ["M9", 244.500, 18.182], ["M9", 244.500, 24.932], ["M9", 232.500, 82.505], ["M9", 232.500, 89.255], ["M9", 232.500, 96.005], ["M9", 238.500, 82.505], ["M9", 238.500, 89.255], ["M9", 238.500, 96.005], ["M9", 244.500, 82.505], ["M9", 244.500, 89.255], ["M9", 244.500, 96.005], ["M9", 232.500, 153.578], ["M9", 232.500, 160.328], ["M9", 232.500, 167.078], ["M9", 238.500, 153.578], ["M9", 238.500, 160.328], ["M9", 238.500, 167.078], ["M9", 244.500, 153.578], ["M9", 244.500, 160.328], ["M9", 244.500, 167.078], ["M9", 232.500, 224.651], ["M9", 232.500, 231.401], ["M9", 232.500, 238.151], ["M9", 238.500, 224.651], ["M9", 238.500, 231.401], ["M9", 238.500, 238.151], ["M9", 244.500, 224.651], ["M9", 244.500, 231.401], ["M9", 244.500, 238.151], ["M9", 268.500, 46.969], ["M9", 268.500, 53.719], ["M9", 268.500, 60.469], ["M9", 274.500, 46.969], ["M9", 274.500, 53.719], ["M9", 274.500, 60.469], ["M9", 280.500, 46.969], ["M9", 280.500, 53.719], ["M9", 280.500, 60.469], ["M9", 268.500, 118.042], ["M9", 268.500, 124.792], ["M9", 268.500, 131.542], ["M9", 274.500, 118.042], ["M9", 274.500, 124.792], ["M9", 274.500, 131.542], ["M9", 280.500, 118.042], ["M9", 280.500, 124.792], ["M9", 280.500, 131.542], ["M9", 268.500, 189.115], ["M9", 268.500, 195.865], ["M9", 268.500, 202.615], ["M9", 274.500, 189.115], ["M9", 274.500, 195.865], ["M9", 274.500, 202.615], ["M9", 280.500, 189.115], ["M9", 280.500, 195.865], ["M9", 280.500, 202.615], ["M9", 268.500, 260.188], ["M9", 268.500, 266.938], ["M9", 268.500, 273.688], ["M9", 274.500, 260.188], ["M9", 274.500, 266.938], ["M9", 274.500, 273.688], ["M9", 280.500, 260.188], ["M9", 280.500, 266.938], ["M9", 280.500, 273.688]]
+VSS = [["M9", 19.500, 46.969], ["M9", 19.500, 53.719], ["M9", 19.500, 60.469], ["M9", 25.500, 46.969], ["M9", 25.500, 53.719], ["M9", 25.500, 60.469], ["M9", 31.500, 46.969], ["M9", 31.500, 53.719], ["M9", 31.500, 60.469], ["M9", 19.500, 118.042], ["M9", 19.500, 124.792], ["M9", 19.500, 131.542], ["M9", 25.500, 118.042], ["M9", 25.500, 124.792], ["M9", 25.500, 131.542], ["M9", 31.500, 118.042], ["M9", 31.500, 124.792], ["M9", 31.500, 131.542], ["M9", 19.500, 189.115], ["M9", 19.500, 195.865], ["M9", 19.500, 202.615], ["M9", 25.500, 189.115], ["M9", 25.500, 195.865], ["M9", 25.500, 202.615], ["M9", 31.500, 189.115], ["M9", 31.500, 195.865], ["M9", 31.500, 202.615], ["M9", 19.500, 260.188], ["M9", 19.500, 266.938], ["M9", 19.500, 273.688], ["M9", 25.500, 260.188], ["M9", 25.500, 266.938], ["M9", 25.500, 273.688], ["M9", 31.500, 260.188], ["M9", 31.500, 266.938], ["M9", 31.500, 273.688], ["M9", 55.500, 11.432], ["M9", 55.500, 18.182], ["M9", 55.500, 24.932], ["M9", 61.500, 11.432], ["M9", 61.500, 18.182], ["M9", 61.500, 24.932], ["M9", 67.500, 11.432], ["M9", 67.500, 18.182], ["M9", 67.500, 24.932], ["M9", 55.500, 82.505], ["M9", 55.500, 89.255], ["M9", 55.500, 96.005], ["M9", 61.500, 82.505], ["M9", 61.500, 89.255], ["M9", 61.500, 96.005], ["M9", 67.500, 82.505], ["M9", 67.500, 89.255], ["M9", 67.500, 96.005], ["M9", 55.500, 153.578], ["M9", 55.500, 160.328], ["M9", 55.500, 167.078], ["M9", 61.500, 153.578], ["M9", 61.500, 160.328], ["M9", 61.500, 167.078], ["M9", 67.500, 153.578], ["M9", 67.500, 160.328], ["M9", 67.500, 167.078], ["M9", 55.500, 224.651], ["M9", 55.500, 231.401], ["M9", 55.500, 238.151], ["M9", 61.500, 224.651], ["M9", 61.500, 231.401], ["M9", 61.500, 238.151], ["M9", 67.500, 224.651], ["M9", 67.500, 231.401], ["M9", 67.500, 238.151], ["M9", 91.500, 46.969], ["M9", 91.500, 53.719], ["M9", 91.500, 60.469], ["M9", 97.500, 46.969], ["M9", 97.500, 53.719], ["M9", 97.500, 60.469], ["M9", 103.500, 46.969], ["M9", 103.500, 53.719], ["M9", 103.500, 60.469], ["M9", 91.500, 118.042], ["M9", 91.500, 124.792], ["M9", 91.500, 131.542], ["M9", 97.500, 118.042], ["M9", 97.500, 124.792], ["M9", 97.500, 131.542], ["M9", 103.500, 118.042], ["M9", 103.500, 124.792], ["M9", 103.500, 131.542], ["M9", 91.500, 189.115], ["M9", 91.500, 195.865], ["M9", 91.500, 202.615], ["M9", 97.500, 189.115], ["M9", 97.500, 195.865], ["M9", 97.500, 202.615], ["M9", 103.500, 189.115], ["M9", 103.500, 195.865], ["M9", 103.500, 202.615], ["M9", 91.500, 260.188], ["M9", 91.500, 266.938], ["M9", 91.500, 273.688], ["M9", 97.500, 260.188], ["M9", 97.500, 266.938], ["M9", 97.500, 273.688], ["M9", 103.500, 260.188], ["M9", 103.500, 266.938], ["M9", 103.500, 273.688], ["M9", 121.500, 11.432], ["M9", 121.500, 18.182], ["M9", 121.500, 24.932], ["M9", 127.500, 11.432], ["M9", 127.500, 18.182], ["M9", 127.500, 24.932], ["M9", 133.500, 11.432], ["M9", 133.500, 18.182], ["M9", 133.500, 24.932], ["M9", 121.500, 82.505], ["M9", 121.500, 89.255], ["M9", 121.500, 96.005], ["M9", 127.500, 82.505], ["M9", 127.500, 89.255], ["M9", 127.500, 96.005], ["M9", 133.500, 82.505], ["M9", 133.500, 89.255], ["M9", 133.500, 96.005], ["M9", 121.500, 153.578], ["M9", 121.500, 160.328], ["M9", 121.500, 167.078], ["M9", 127.500, 153.578], ["M9", 127.500, 160.328], ["M9", 127.500, 167.078], ["M9", 133.500, 153.578], ["M9", 133.500, 160.328], ["M9", 133.500, 167.078], ["M9", 121.500, 224.651], ["M9", 121.500, 231.401], ["M9", 121.500, 238.151], ["M9", 127.500, 224.651], ["M9", 127.500, 231.401], ["M9", 127.500, 238.151], ["M9", 133.500, 224.651], ["M9", 133.500, 231.401], ["M9", 133.500, 238.151], ["M9", 157.500, 46.969], ["M9", 157.500, 53.719], ["M9", 157.500, 60.469], ["M9", 163.500, 46.969], ["M9", 163.500, 53.719], ["M9", 163.500, 60.469], ["M9", 169.500, 46.969], ["M9", 169.500, 53.719], ["M9", 169.500, 60.469], ["M9", 157.500, 118.042], ["M9", 157.500, 124.792], ["M9", 157.500, 131.542], ["M9", 163.500, 118.042], ["M9", 163.500, 124.792], ["M9", 163.500, 131.542], ["M9", 169.500, 118.042], ["M9", 169.500, 124.792], ["M9", 169.500, 131.542], ["M9", 157.500, 189.115], ["M9", 157.500, 195.865], ["M9", 157.500, 202.615], ["M9", 163.500, 189.115], ["M9", 163.500, 195.865], ["M9", 163.500, 202.615], ["M9", 169.500, 189.115], ["M9", 169.500, 195.865], ["M9", 169.500, 202.615], ["M9", 157.500, 260.188], ["M9", 157.500, 266.938], ["M9", 157.500, 273.688], ["M9", 163.500, 260.188], ["M9", 163.500, 266.938], ["M9", 163.500, 273.688], ["M9", 169.500, 260.188], ["M9", 169.500, 266.938], ["M9", 169.500, 273.688], ["M9", 193.500, 11.432], ["M9", 193.500, 18.182], ["M9", 193.500, 24.932], ["M9", 199.500, 11.432], ["M9", 199.500, 18.182], ["M9", 199.500, 24.932], ["M9", 205.500, 11.432], ["M9", 205.500, 18.182], ["M9", 205.500, 24.932], ["M9", 193.500, 82.505], ["M9", 193.500, 89.255], ["M9", 193.500, 96.005], ["M9", 199.500, 82.505], ["M9", 199.500, 89.255], ["M9", 199.500, 96.005], ["M9", 205.500, 82.505], ["M9", 205.500, 89.255], ["M9", 205.500, 96.005], ["M9", 193.500, 153.578], ["M9", 193.500, 160.328], ["M9", 193.500, 167.078], ["M9", 199.500, 153.578], ["M9", 199.500, 160.328], ["M9", 199.500, 167.078], ["M9", 205.500, 153.578], ["M9", 205.500, 160.328], ["M9", 205.500, 167.078], ["M9", 193.500, 224.651], ["M9", 193.500, 231.401], ["M9", 193.500, 238.151], ["M9", 199.500, 224.651], ["M9", 199.500, 231.401], ["M9", 199.500, 238.151], ["M9", 205.500, 224.651], ["M9", 205.500, 231.401], ["M9", 205.500, 238.151], ["M9", 229.500, 46.969], ["M9", 229.500, 53.719], ["M9", 229.500, 60.469], ["M9", 235.500, 46.969], ["M9", 235.500, 53.719], ["M9", 235.500, 60.469], ["M9", 241.500, 46.969], ["M9", 241.500, 53.719], ["M9", 241.500, 60.469], ["M9", 229.500, 118.042], ["M9", 229.500, 124.792], ["M9", 229.500, 131.542], ["M9", 235.500, 118.042], ["M9", 235.500, 124.792], ["M9", 235.500, 131.542], ["M9", 241.500, 118.042], ["M9", 241.500, 124.792], ["M9", 241.500, 131.542], ["M9", 229.500, 189.115], ["M9", 229.500, 195.865], ["M9", 229.500, 202.615], ["M9", 235.500, 189.115], ["M9", 235.500, 195.865], ["M9", 235.500, 202.615], ["M9", 241.500, 189.115], ["M9", 241.500, 195.865], ["M9", 241.500, 202.615], ["M9", 229.500, 260.188], ["M9", 229.500, 266.938], ["M9", 229.500, 273.688], ["M9", 235.500, 260.188], ["M9", 235.500, 266.938], ["M9", 235.500, 273.688], ["M9", 241.500, 260.188], ["M9", 241.500, 266.938], ["M9", 241.500, 273.688], ["M9", 265.500, 11.432], ["M9", 265.500, 18.182], ["M9", 265.500, 24.932], ["M9", 271.500, 11.432], ["M9", 271.500, 18.182], ["M9", 271.500, 24.932], ["M9", 277.500, 11.432], ["M9", 277.500, 18.182], ["M9", 277.500, 24.932], ["M9", 265.500, 82.505], ["M9", 265.500, 89.255], ["M9", 265.500, 96.005], ["M9", 271.500, 82.505], ["M9", 271.500, 89.255], ["M9", 271.500, 96.005], ["M9", 277.500, 82.505], ["M9", 277.500, 89.255], ["M9", 277.500, 96.005], ["M9", 265.500, 153.578], ["M9", 265.500, 160.328], ["M9", 265.500, 167.078], ["M9", 271.500, 153.578], ["M9", 271.500, 160.328], ["M9", 271.500, 167.078], ["M9", 277.500, 153.578], ["M9", 277.500, 160.328], ["M9", 277.500, 167.078], ["M9", 265.500, 224.651], ["M9", 265.500, 231.401], ["M9", 265.500, 238.151], ["M9", 271.500, 224.651], ["M9", 271.500, 231.401], ["M9", 271.500, 238.151], ["M9", 277.500, 224.651], ["M9", 277.500, 231.401], ["M9", 277.500, 238.151]]
