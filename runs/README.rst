@@ -592,6 +592,26 @@ are beside this file.
      -
      - 0 (SIGNOFF PASS)
      - 7,194
+   * - top-a1-so1
+     - top A1 at ``4243ed1`` on top-19
+     - ``fhs_top``
+     - sign-off, whole (A1)
+     - +8.9
+     - 0
+     - +5.3
+     -
+     - 0; fails electrical (slew 433 ps), drop (stale sources); frozen and goals listed
+     - 5,641
+   * - ta1-ir
+     - top A1, sources from ``8b72b56``
+     - ``fhs_top``
+     - sign-off, drop only (A1)
+     -
+     -
+     -
+     -
+     - drop passes
+     -
 
 top-4's flat timing across the levels misses by 10.3 ps at the slow corner,
 and the flow's final report, which loads both corners in one session, shows

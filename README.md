@@ -32,14 +32,19 @@ timing across the levels misses by 0.4 ps at the slow corner on
 top's spare reach beside gather (21.1 um) and the slice's start at 63.0%
 by the project's floorplan check.
 
-A1 is not signed off yet. Both A1 scripts run on this A0 with no cell
-added, moved or resized, and both A1 layouts meet the flow's timing (top
-+8.9 ps setup, +5.3 ps hold; gather +19.8 ps, +6.2 ps): A0's timing ECO now
-times the paths that A1 opens, on every load of the priority and on
-gather's status output (`runs/a1_timing.rst`), and the clamp net in
-gather's A1 is repeated by two spare inverters. The top's A1 route moves
-223 neighbouring nets besides its own 9, against the A1 rule that only the
-change's nets move (`eco/README.rst`).
+A1 is not signed off. Gather's A1 gives SIGNOFF PASS (gather-a1-so2, 29
+checks); the slice is the same in both revisions. The top's A1 run
+top-a1-so1 passes 26 checks, slack among them (+8.9 ps setup, +5.3 ps
+hold), and fails on the slew of gather's new status output on the top's
+wire (433 ps against 320 ps) and on the drop check, whose bump sources were
+stale in the A1 configuration (a drop-only run, ta1-ir, passes with the
+current ones); its route also moves 223 neighbouring nets against the A1
+rule that only the change's nets move (listed, `eco/README.rst`). A0's
+timing ECO now times the paths that A1 opens (`runs/a1_timing.rst`). Both
+A1 scripts add, move and resize no cell; the GDS XOR below V1 shows no
+difference at any level, equivalence proves both A1 netlists, the bench
+passes the respin run on the A1 netlists, and clocks and scan chains hold
+(`make eco-xor eco-equiv eco-bench eco-checks`). No v1.0 tag.
 
 RTL freeze: commit `c945bc1` (the variable-rate tile format of the slice and
 the tile-write port's input register), lifted from `6e34351` for that
