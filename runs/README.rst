@@ -652,6 +652,36 @@ are beside this file.
      -
      - 0; SIGNOFF PASS at all five configurations; own checks fail only where listed
      -
+   * - scan-loops
+     - ``628b158`` (branch ``scan-start``), chains as loops
+     - ``fhs_slice``
+     - final
+     - +18.2
+     - 0
+     - +8.0
+     -
+     -
+     - 2,394.8
+   * - scan-loops
+     - ``628b158`` (branch ``scan-start``), chains as loops
+     - ``fhs_gather``
+     - final
+     - +35.5
+     - 0
+     - +6.4
+     -
+     -
+     - 7,316.2
+   * - scan-loops
+     - ``628b158`` (branch ``scan-start``), on the two above
+     - ``fhs_top``
+     - detailed route, failed (unrouted nets)
+     -
+     -
+     - -54.7 at global route
+     - 12,109 after hold repair at global route (2,092 buffers)
+     - 9,872
+     -
 
 top-4's flat timing across the levels misses by 10.3 ps at the slow corner,
 and the flow's final report, which loads both corners in one session, shows
@@ -681,7 +711,9 @@ top-18 and top-19 follow the closure round: top-18 takes the abstracts
 that no longer block a pin's own wire (``top_lvs.rst``), top-19 the timing
 ECO that times the paths A1 opens (``a1_timing.rst``). grant, scanhead and
 spares were judged at global route and stopped; each moved the hold repair
-there, as top-11 did.
+there, as top-11 did. scan-loops (``scan_loops.rst``) started every slice chain
+beside its scan pins; the top around it overflowed after the same kind of
+move and did not route.
 
 top-11 to top-17 and the runs so-lvs9, ir-a and ir-b are the closure round
 after top-9 (``top_closure.rst``, ``top_lvs.rst``, ``top_ir.rst``). From

@@ -1,0 +1,112 @@
+Trial scan-loops: chains from the scan pins and back
+====================================================
+
+Branch ``scan-start`` (commit ``628b158``), built in its own build folder from
+the A0 of ``dc8c6fa``. Stopped at the top's detailed routing; nothing of it
+is in A0.
+
+Cause looked for
+----------------
+
+Flat timing across the levels misses by 0.4 ps on ``scan_in[0]`` into slice
+0 (``flat-fhs_top``), and the same path is the top's worst in sign-off
+(+8.9 ps). Every scan input of the top's first partition comes straight from
+a chip port, whose budget in functional mode (40% of the period) is spent
+before the slice's pin. In the landed slice, the serpentine of
+``flow/common/scan_stitch.tcl`` starts at the core's lower left corner,
+while the scan pins stand together at the lower right (``scan_in[0]`` at
+(116.8, 0) um). Chain 0's first flop, ``u_banks.pair_data[23]``, lies at
+(26.0, 11.1) um, 102 um of Manhattan distance from its pin, reached through
+two INVx1 (read on the routed slice of run rel-2). The other chains start
+35 to 77 um from their pins.
+
+Attempt 1, serpentine from the pin's corner
+-------------------------------------------
+
+The same serpentine, started in the corner nearest ``scan_in[0]``. Chain 0
+then starts 20.6 um from its pin, but the other chains' starts move along
+the serpentine: chain 2 starts 90.3 um and chain 7 108.6 um from their pins,
+more than chain 0 did before. Dropped after the slice's layout.
+
+Attempt 2, loops
+----------------
+
+The flops are sorted by their angle around the pin of ``scan_in[0]`` and cut
+into eight wedges of equal count, one a chain. Each wedge is cut again by
+angle; the chain runs out through one half, band by band away from the pin,
+and back through the other. On the slice's global placement every chain
+starts 7.0 to 28.8 um and ends 6.7 to 31.2 um from the pins; on the routed
+slice the starts traced from six of the pins lie 7.2 to 29.0 um from them
+(the other two run through more than five buffers, where the trace stops).
+Flop-to-flop
+distance: slice 7,535 um against 7,135 um, gather 49,420 um against
+55,848 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flow's final report, setup / hold
+     - scan shift (``make check-scan``)
+   * - ``fhs_slice``
+     - +18.2 / +8.0 ps
+     - SCAN PASS, 8 chains
+   * - ``fhs_gather``
+     - +35.5 / +6.4 ps
+     - SCAN PASS, 8 chains
+
+The top's first run stopped in the tree step: ``FLW-0076``, no priority
+tie. In placement repair (``3_4_place_resized``) the resizer's tie-fanout
+repair reported "added 2, moved 0, removed 1 buffers behind them" and
+removed both the tie ``u_hub.u_arbiter.u_priority/_03__51`` and the
+inverter behind it, which the grant reserve and the A1 arbitration need. In
+every landed run the resizer left them alone, so this is a weakness of the
+landed flow that a change in the partitions can expose; the branch holds
+the tie and its loads dont-touch from global placement until the tree is
+built (``global_place_after.tcl``, ``cts_after.tcl``).
+
+The top's second run, against rel-2's top on the landed partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rel-2 (landed)
+     - scan-loops
+   * - clock arrival after the tree's delay buffers: top, slice registers
+     - 423.3, 448.4 ps
+     - 472.1, 491.0 ps
+   * - overflow of the first global routes
+     - 165,210 tracks
+     - 191,648 tracks
+   * - hold repair at global route: endpoints, buffers
+     - 699, 1,366
+     - 1,638, 2,092
+   * - worst hold after that repair (flow's estimate)
+     - +1.34 ps
+     - -54.7 ps
+   * - overflow after the incremental route
+     - none
+     - 12,109
+   * - detailed route
+     - 0 violations
+     - 9,872 violations, unrouted nets, most near the hub (139 to 142,
+       152 to 165 um)
+
+After the tree, with placement parasitics and the global-route port margin,
+290 endpoints lie under the 20 ps hold margin against 303 in rel-2, and none
+of them is a partition's scan pin. The extra hold repair therefore does not
+come from the shorter scan hops between partitions. It comes with the
+global routes' parasitics in a centre that was already more crowded. The run
+was stopped there.
+
+Outcome
+-------
+
+The loops cure the cause in the partitions (every chain starts and ends
+within about 31 um of its pins, and shift passes), but the top around them does not route. grant,
+scanhead and spares ended the same way: each change moved the hold repair
+at the top's global route and overflowed the centre. The flat miss stays
+listed (``flat-fhs_top``). This was the third attempt at it, after the
+timing ECO of top-16 and top-17 and the chain start on a top flop
+(scanhead).
