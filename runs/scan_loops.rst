@@ -96,17 +96,66 @@ The top's second run, against rel-2's top on the landed partitions:
 After the tree, with placement parasitics and the global-route port margin,
 290 endpoints lie under the 20 ps hold margin against 303 in rel-2, and none
 of them is a partition's scan pin. The extra hold repair therefore does not
-come from the shorter scan hops between partitions. It comes with the
-global routes' parasitics in a centre that was already more crowded. The run
-was stopped there.
+come from the shorter scan hops between partitions.
+
+It comes from the clock at the crossbar. The worst hold end after the
+repair at global route is ``u_slice2/bt_data[39]`` into
+``u_crossbar.merge_data1[39]`` at the fast corner, -56.0 ps: the slice's
+clock pin at 97.6 ps, its view's arc to ``bt_data`` 223.5 ps, against the
+merge register's clock at 397.4 ps behind the gate
+``u_crossbar.g_path[1].u_gate_merge``. Read the same way in both runs (hold
+analysis, arrival at the pins, by a diagnosis script outside the project):
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - run
+     - ``u_slice2/clk``
+     - ``merge_data1[39]`` clock
+     - merge ends under 20 ps of hold
+   * - placement, after the tree
+     - rel-2
+     - 94.0 ps
+     - 224.9 ps
+     - 0
+   * - placement, after the tree
+     - scan-loops
+     - 84.1 ps
+     - 255.1 ps
+     - 0
+   * - global routes, after the hold repair
+     - rel-2
+     - 124.4 ps
+     - 253.0 ps
+     - 0
+   * - global routes, after the hold repair
+     - scan-loops
+     - 97.6 ps
+     - 347.9 ps
+     - 966 (worst -56.0 ps)
+
+The tree is balanced on placement parasitics, with the clock's wires
+estimated on M5 (``flow/common/rc.tcl``). On the global routes the
+crossbar's gated branch came out 28 ps later than that estimate in rel-2
+and 93 ps later in scan-loops, whose first routes were more crowded, while
+the slices' pins moved less or the other way. So the top's hold repair at
+global route follows how the clock's routes through the crowded centre come
+out, which no partition change controls. That is the likely cause of the
+same move in grant, scanhead and spares; it was read here, not in those
+runs. The run was stopped there.
 
 Outcome
 -------
 
 The loops cure the cause in the partitions (every chain starts and ends
-within about 31 um of its pins, and shift passes), but the top around them does not route. grant,
-scanhead and spares ended the same way: each change moved the hold repair
-at the top's global route and overflowed the centre. The flat miss stays
+within about 31 um of its pins, and shift passes), but the top around them
+does not route. grant, scanhead and spares ended the same way: each change
+moved the hold repair at the top's global route and overflowed the centre.
+Any A0 change in the partitions meets the same top: its clock's delay at
+global route must first stop depending on the centre's crowding, for
+example by routing the clock's nets before the signals, which is not tried
+here. The flat miss stays
 listed (``flat-fhs_top``). This was the third attempt at it, after the
 timing ECO of top-16 and top-17 and the chain start on a top flop
 (scanhead).
