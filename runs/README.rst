@@ -682,6 +682,16 @@ are beside this file.
      - 12,109 after hold repair at global route (2,092 buffers)
      - 9,872
      -
+   * - scan-loops-2
+     - ``36c8d6f`` (branch ``scan-start``), clock balance at global route
+     - ``fhs_top``
+     - detailed route, stopped
+     -
+     -
+     - -17.7 at global route
+     - 5,986 after hold repair at global route (2,982 buffers)
+     -
+     -
 
 top-4's flat timing across the levels misses by 10.3 ps at the slow corner,
 and the flow's final report, which loads both corners in one session, shows

@@ -1,9 +1,9 @@
 Trial scan-loops: chains from the scan pins and back
 ====================================================
 
-Branch ``scan-start`` (commit ``628b158``), built in its own build folder from
-the A0 of ``dc8c6fa``. Stopped at the top's detailed routing; nothing of it
-is in A0.
+Branch ``scan-start`` (commits ``628b158`` and ``36c8d6f``), built in its own
+build folder from the A0 of ``dc8c6fa``. Both top runs were stopped at
+detailed routing; nothing of it is in A0.
 
 Cause looked for
 ----------------
@@ -145,6 +145,41 @@ out, which no partition change controls. That is the likely cause of the
 same move in grant, scanhead and spares; it was read here, not in those
 runs. The run was stopped there.
 
+Second top run: the balance on the global routes
+------------------------------------------------
+
+The branch (commit ``36c8d6f``) then evens out the two sides again at global
+route, before the hold repair there: delay buffers ahead of the partitions'
+hub buffer until the top's registers are no later than the partitions' on
+the global routes' parasitics, within the same 10 ps as after the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - scan-loops, first run
+     - scan-loops, second run
+   * - top minus partitions on the global routes, slow corner
+     - (not balanced)
+     - +48.0 ps, -9.2 ps after 2 buffers
+   * - hold repair at global route: endpoints, buffers
+     - 1,638, 2,092
+     - 1,636, 2,982
+   * - overflow after the incremental route
+     - 12,109
+     - 5,986
+   * - hold ends still failing after the repair
+     - not read
+     - 733: 450 from slices 2 and 3 into the crossbar, 281 from ``tw_*`` into
+       the write port (at the repair's port margin)
+
+On the global routes after that repair the crossbar's merge registers take
+their clock at 607.7 ps against the top's mean of 553.5 ps (slow corner); in
+rel-2 they lie 3.4 ps from it (476.4 against 473.0 ps), as they do in
+scan-loops after the tree. The crossbar's gated branch, which runs along the
+crowded spine, is what comes out late on the global routes, and a balance
+of the means does not see it. The run was stopped in detailed routing.
+
 Outcome
 -------
 
@@ -152,10 +187,10 @@ The loops cure the cause in the partitions (every chain starts and ends
 within about 31 um of its pins, and shift passes), but the top around them
 does not route. grant, scanhead and spares ended the same way: each change
 moved the hold repair at the top's global route and overflowed the centre.
-Any A0 change in the partitions meets the same top: its clock's delay at
-global route must first stop depending on the centre's crowding, for
-example by routing the clock's nets before the signals, which is not tried
-here. The flat miss stays
+Any A0 change in the partitions meets the same top: the delay of the
+crossbar's clock branch at global route must first stop depending on the
+spine's crowding, for example by routing that branch before the signals or
+keeping it off the spine, which is not tried here. The flat miss stays
 listed (``flat-fhs_top``). This was the third attempt at it, after the
 timing ECO of top-16 and top-17 and the chain start on a top flop
 (scanhead).
