@@ -62,6 +62,19 @@ Open items of the requirements that the design does not meet:
 - The design synthesizes to about 95,400 cells against the 305,000 planned.
   Nothing was added to reach the count and nothing was cut.
 
+Weaknesses found and not mended in A0:
+
+- The top's flow needs the resizer to leave the arbiter's priority tie and
+  the inverter behind it in place during placement repair. It did in every
+  landed run; after a change in the partitions (run scan-loops) it removed
+  both and the tree step stopped (`runs/scan_loops.rst`).
+- Every change tried in the partitions or in the top's placement since
+  top-9 (grant, scanhead, spares, scan-loops) moved the hold repair at the
+  top's global route and overflowed the centre. In scan-loops the cause read
+  was the crossbar's gated clock branch along the spine, which came out 93
+  ps later on the global routes than on the placement estimate (28 ps in the
+  landed top). The three listed misses each need a change that meets this.
+
 ## Targets and results
 
 Figures are from the runs named in `runs/README.rst`. SRAM power and timing
