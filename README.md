@@ -68,9 +68,9 @@ Weaknesses found and not mended in A0:
   the inverter behind it in place during placement repair. It did in every
   landed run; after a change in the partitions (run scan-loops) it removed
   both and the tree step stopped (`runs/scan_loops.rst`).
-- Every change tried in the partitions or in the top's placement since
-  top-9 (grant, scanhead, spares, scan-loops) moved the hold repair at the
-  top's global route and overflowed the centre. In scan-loops the cause read
+- Five changes tried since top-9 (the taller slice of top-10, grant,
+  scanhead, spares, scan-loops) each overflowed the top's global route or
+  moved its hold repair there, and none was carried on. In scan-loops the cause read
   was the crossbar's gated clock branch along the spine, which came out 93
   ps later on the global routes than on the placement estimate (28 ps in the
   landed top). The three listed misses each need a change that meets this.
