@@ -145,10 +145,9 @@ Coverage and mutants
 --------------------
 
 Sign-off's function groups pass at every level: 100% of lines and branches,
-and the mutant bars (26 of 30 over all modules, 14 of 20 in control logic).
-The figures of the slice and gather are from their whole runs at commits
-``f032101`` and ``a3fa4a4``; the top's are from the last run before the
-tile-format change.
+and the mutant bars (85% of 30 over all modules, 70% of 20 in control
+logic). The figures are from the whole sign-off run rel-2 of ``dc8c6fa``
+(``runs/release_signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -157,14 +156,14 @@ tile-format change.
      - all
      - control
    * - ``fhs_top``
-     - 30 of 30
-     - 19 of 20
+     - 30 of 30 (two more drawn are equivalent)
+     - 18 of 20 (one more drawn is equivalent)
    * - ``fhs_slice``
      - 30 of 30
      - 18 of 20 (one more drawn is equivalent)
    * - ``fhs_gather``
      - 28 of 30 (one more drawn is equivalent)
-     - 20 of 20
+     - 20 of 20 (one more drawn is equivalent)
 
 The survivors cannot be seen at ``fhs_top``'s ports under any legal input.
 This rests on reasoning from the RTL and on every run, not on a proof.
@@ -181,7 +180,10 @@ This rests on reasoning from the RTL and on every run, not on a proof.
   fires only where the extra read is of the word the lower row reads anyway,
   or of a bank that no row selects. The same claim of bank 0 across a
   straddle is caught by ``formats``, which places the lower tile away from
-  the tile above.
+  the tile above. The top's run drew the same kind of mutant in
+  ``u_slice3.u_banks.row_owned`` (survivor 104 of rel-2); which bank and
+  row it hits was not read, so this reasoning covers it only if it is
+  again the upper row's claim of bank 3.
 * slice and top, a clock gate's test enable stuck at 0: ``scan_en`` and
   ``test_mode`` are 0 in normal operation, so the gate's test pin is 0 either
   way. Scan shift through the gates is covered by the scan-shift check.
