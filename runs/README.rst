@@ -652,6 +652,16 @@ are beside this file.
      -
      - 0; SIGNOFF PASS at all five configurations; own checks fail only where listed
      -
+   * - rel-2
+     - ``dc8c6fa`` (v1.0), clean clone, one commit from start to end
+     - every level, A0 and A1
+     - ``make signoff`` (``runs/release_signoff.rst``)
+     - +8.9 (top), +5.4 (top A1)
+     - 0
+     - +5.3
+     -
+     - 0; SIGNOFF PASS at all five configurations with the lock compared; own checks fail only where listed
+     -
    * - scan-loops
      - ``628b158`` (branch ``scan-start``), chains as loops
      - ``fhs_slice``

@@ -1,5 +1,112 @@
-Whole sign-off run rel-1
-========================
+Whole sign-off runs
+===================
+
+rel-2: the release run of v1.0
+------------------------------
+
+One ``make signoff`` of commit ``dc8c6fa`` from its start to its end, in a
+clean clone with an empty HOME and an empty build folder, on a machine with
+no earlier build: started at 21:57 and ended at 03:37 (5 h 40 min). No commit was pulled
+into the clone while it ran. The clone stood beside the specification's
+lock folder, so the lock check compared the project's copies at every level
+(PASS). The tag ``v1.0`` is on ``dc8c6fa``; later commits change only
+records, documents and the text of ``signoff/pending`` rows, none of which
+the build or the sign-off command's checks read but ``signoff/pending``,
+whose keys are unchanged.
+
+Sign-off command, as printed::
+
+    SIGNOFF PASS fhs_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS fhs_gather: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS fhs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS fhs_gather_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS fhs_top_a1: 31 passed; not applicable: antenna, rebuilt, faults
+
+Figures from the run's reports (power and drop rest on the typical-only SRAM
+models and are estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup (SS)
+     - hold (FF)
+     - power
+     - static drop
+     - other
+   * - ``fhs_slice``
+     - +22.0 ps
+     - +8.9 ps
+     - 68.7 mW
+     - 0.18%
+     - mutants 30 of 30 and 18 of 20
+   * - ``fhs_gather``
+     - +19.3 ps
+     - +6.2 ps
+     - 30.6 mW
+     - 0.21%
+     - mutants 28 of 30 and 20 of 20
+   * - ``fhs_top``
+     - +8.9 ps
+     - +5.3 ps
+     - 319.2 mW
+     - 1.93%
+     - 8.0 cycles a pair at 16 lanes; mutants 30 of 30 and 18 of 20
+   * - ``fhs_gather_a1``
+     - +19.8 ps
+     - +6.2 ps
+     - 30.6 mW
+     - 0.21%
+     - frozen: 19 nets rerouted, one unconnected tie counted removed
+   * - ``fhs_top_a1``
+     - +5.4 ps
+     - +5.3 ps
+     - 319.2 mW
+     - 1.93%
+     - frozen: 15 nets rerouted (goal 20), two unconnected ties counted
+       removed, none added, moved or resized; 8.0 cycles a pair, 19 cycles
+       of latency
+
+The A0 figures equal rel-1's to the last digit. MD5 of ``final.def``: slice
+``d3e0f410``, gather ``c0fcb41d``, top ``65caf14f``; A1 gather
+``c3339ec0``, A1 top ``0b04b3ac``.
+
+The project's own checks, in the same run:
+
+- ``make check-clocks``: CLOCKS PASS, insertion 379.2 to 470.6 ps and skew
+  91.5 ps at SS, 216.1 to 267.1 ps and 51.0 ps at FF.
+- ``make check-flat``: FLAT TIMING FAIL, -0.4 ps at SS in func on
+  ``scan_in[0]`` into ``u_slice0/u_banks.pair_data[23]`` (listed,
+  ``flat-fhs_top``); the next ends are ``scan_in[3]`` at +24.7 ps and
+  ``scan_in[1]`` at +37.6 ps.
+- ``make check-scan``: SCAN PASS at the slice, gather and the top (nine
+  chains).
+- ``make ci-checks``: floorplan, SLVT and spare checks pass but for the two
+  listed rows: the slice's start at 63.0% (``floorplan-fhs_slice``) and one
+  point of the top 21.1 um from a spare group (``spares-fhs_top``). On the
+  placed layouts the SLVT shares are 8.6%, 10.6% and 3.2%; on the final
+  layouts, read afterwards in the clone with ``scripts/check_vt.py``, 7.5%
+  (slice), 14.4% (gather) and 5.8% (top, A0 and A1).
+- ``make eco``: the top's ECO took two tries, as in rel-1 (the hub group
+  left violations with the other wires held; ``spare_spine_upper_0``, 17.1
+  um from the tie, routed clean). EQUIV PASS for A1 gather and top; GDS XOR
+  below V1 passes at every level (19 layers in the partitions, 21 at the
+  top) and fails on the moved-cell and missing-file cases as it must; the
+  respin bench passes on the A1 netlists; CLOCKS PASS on A1 (insertion
+  379.2 to 470.7 ps, skew 91.5 ps at SS); flat timing passes on gather's A1
+  and fails on the top's by 1.7 ps on the same ``scan_in[0]`` path (listed,
+  ``flat-fhs_top-a1``); SCAN PASS.
+
+make's exit status was 2, from the listed own checks. make -k ran every
+own check and A1 step past those failures.
+
+After the run, ``make handoff REV=A0`` and ``make handoff REV=A1`` in the
+clone each collected 37 files: GDS, LEF, Liberty at three corners, netlist,
+SPEF and SDC of every level, with the sign-off configurations; A1's slice
+is A0's.
+
+rel-1
+-----
 
 One ``make signoff`` in a clean clone, with an empty HOME and build folder,
 started on commit ``b5c6bc7`` at 15:31 and ended at 21:08 (5 h 37 min; make's exit status 2 from the listed own checks). It rebuilt every

@@ -18,25 +18,31 @@ integration).
 
 ## Status
 
-Both revisions give SIGNOFF PASS at every level in one `make signoff` run,
-rel-1 (`runs/release_signoff.rst`): A0 slice (27 checks), gather (27) and
-top (29, +8.9 ps setup, +5.3 ps hold), A1 gather (29) and top (30, +5.4
-ps, +5.3 ps, 15 nets rerouted against the goal of 20); the slice is the
-same in both revisions. The run started in a clean clone of `b5c6bc7`; the
-A1 top's new script and configuration (`d809ff9`, `21fe1d1`) were pulled
-into the clone while its A0 sign-offs ran and before its A1 step, and
-change no input of A0, so it was not one commit's run from start to end.
-Its A0 and A1 layouts are byte for byte those of the workspace's build.
+Release v1.0 is commit `dc8c6fa` (tag `v1.0`). One `make signoff` of that
+commit from start to end, run rel-2 in a clean clone with an empty build
+folder (`runs/release_signoff.rst`), gives SIGNOFF PASS at every level of
+both revisions, with the specification's lock compared at each:
 
-The project's own checks pass but for three listed misses: flat timing
-across the levels on `scan_in[0]` into slice 0 at the slow corner, -0.4 ps
-in A0 and -1.7 ps in A1 (the top alone meets; the port budgets' reference
-register moves between layouts, `runs/a1_timing.rst`), the top's spare
-reach beside gather (21.1 um against 20) and the slice's start at 63.0% by
-the project's floorplan check (`signoff/pending`). In rel-1 make stopped
-its own checks at the flat miss, and the scan and CI checks were run after
-it in the same clone (all as listed); `make signoff` now keeps going past
-a failing check.
+| configuration | checks passed | setup at SS | hold at FF | notes |
+|---|---|---|---|---|
+| A0 `fhs_slice` | 28 | +22.0 ps | +8.9 ps | the slice is the same in A1 |
+| A0 `fhs_gather` | 28 | +19.3 ps | +6.2 ps | |
+| A0 `fhs_top` | 30 | +8.9 ps | +5.3 ps | 319.2 mW, drop 1.93% (estimates) |
+| A1 `fhs_gather_a1` | 30 | +19.8 ps | +6.2 ps | 19 nets rerouted, one unconnected tie counted removed |
+| A1 `fhs_top_a1` | 31 | +5.4 ps | +5.3 ps | 15 nets rerouted (goal 20), none added, moved or resized, two unconnected ties counted removed; 319.2 mW, drop 1.93% (estimates) |
+
+The design is signed off by the sign-off command at every level of A0 and
+A1. It does not meet every target of the project's own checks: three misses
+are listed in `signoff/pending`, each with its figure and cause, and make's
+exit status in rel-2 came from them:
+
+- flat timing across the levels at the slow corner, -0.4 ps in A0 and -1.7
+  ps in A1, on `scan_in[0]` into slice 0's first scan flop, which lies 102 um
+  from its pin (the top alone meets; `runs/scan_loops.rst`,
+  `runs/a1_timing.rst`);
+- the top's spare reach beside gather, 21.1 um against 20;
+- the slice's start at 63.0% by the project's floorplan check (62% within
+  1.0).
 
 A1: the top's route holds every other wire and takes the spine spare group
 above the hub, whose pins have room, and two spare inverters repeat
@@ -44,8 +50,8 @@ gather's new status output on the top's wire (`eco/README.rst`). Both A1
 scripts add, move and resize no cell; the GDS XOR below V1 shows no
 difference at any level, equivalence proves both A1 netlists, the bench
 passes the respin run on the A1 netlists, and clocks and scan chains hold
-(`make eco`, in rel-1). No v1.0 tag: the release wants a `make signoff` of
-the tagged commit from its start.
+(`make eco`, in rel-2). `make handoff REV=A0` and `REV=A1` collect each
+revision's GDS, LEF, Liberty per corner, netlist, SPEF and SDC.
 
 RTL freeze: commit `c945bc1` (the variable-rate tile format of the slice and
 the tile-write port's input register), lifted from `6e34351` for that
@@ -77,28 +83,29 @@ Weaknesses found and not mended in A0:
 
 ## Targets and results
 
-Figures are from the runs named in `runs/README.rst`. SRAM power and timing
-rest on the kit's typical-only SRAM models, so figures that include them are
-estimates.
+Figures are from run rel-2, the whole sign-off run of `dc8c6fa`, unless the
+run column names another (`runs/README.rst` gives each run's commit). SRAM
+power and timing rest on the kit's typical-only SRAM models, so figures
+that include them are estimates.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 740.7 ps | slice +22.0 ps, gather +19.3 ps, top +8.9 ps (sign-off slack check); flat across the levels -0.4 ps on `scan_in[0]` (listed) | slice-so7, gather-so6, top-so6, `make check-flat` on top-19 |
-| hold at SS and FF | met | slice +8.9 ps, gather +6.2 ps, top +5.3 ps (sign-off); flat +4.7 ps | slice-so7, gather-so6, top-so6, `make check-flat` on top-19 |
-| register-port clock | 200 MHz, asynchronous | crossings synchronized or qualified and bounded by one core period | top-so6 |
-| scan shift | 100 MHz, 8 chains a partition, 9 at the top | every chain shifts with the right length and inversion at every level | `make check-scan` on top-19 |
-| insertion delay and skew | at most 640 ps, skew within 120 ps | 379.2 to 470.6 ps, skew 91.5 ps (SS); 216.1 to 267.1 ps, skew 51.0 ps (FF) | `make check-clocks` on top-19 |
-| rate | one pair every 8 cycles at 16 lanes | 8.000 cycles a pair (16.000 at 8 lanes) | bench workload |
-| latency, vector to first pixels | at most 20 cycles | 19 cycles | bench workload |
-| SLVT share | at most 25% of cells | slice 8.6%, gather 10.6%, top 5.8% | own check, top from the top-19 report |
-| utilization at start | 62% | slice 63.0% (listed), gather 62.0% | own check on slice-5, gather-5 |
-| channels between partitions | at most 12 um | 11.97 um | own check on top-19 |
-| routing layers | M6 in partitions, M7 at the top, M8 and M9 power | as specified | own check |
-| DRC, LVS, the router's check | no marker | every level passes all three (at the top the deck ran on 186 of 928 windows) | slice-so7, gather-so6, top-so6 |
-| A1 grant reserve | 60 ps of setup at SS on the priority's paths | met on every load of the priority with 17.0 ps over the reserve at the ECO's extraction of top-19; the A1 layout meets setup by 5.4 ps overall | timing ECO log of top-19; rel-1 |
-| static IR drop | 0.5% in each partition, 2.0% at the top | slice 0.18%, gather 0.21%; top 1.88% VDD, 1.93% VSS, at gather (estimates) | slice-so7, gather-so6, top-so6 |
-| spare cells | 2 to 3% of cell area, every point within 20 um | slice and gather within 2 to 3% and 20 um; top 2.49%, one point 21.1 um from a group (listed) | own check on the top-9 placement, which top-19 keeps |
-| cells | about 305,000 planned | 95,400 synthesized (4 x 11,525 + 26,334 + 23,021) at LANES 16 | synthesis |
+| target | specification | A0 | A1 | run |
+|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 740.7 ps | slice +22.0 ps, gather +19.3 ps, top +8.9 ps; flat across the levels -0.4 ps on `scan_in[0]` (listed) | gather +19.8 ps, top +5.4 ps; flat -1.7 ps on the same path (listed) | rel-2: sign-off slack check, `make check-flat`, `make eco-checks` |
+| hold at SS and FF | met | slice +8.9 ps, gather +6.2 ps, top +5.3 ps; flat +4.7 ps | gather +6.2 ps, top +5.3 ps; flat +4.7 ps | rel-2 |
+| register-port clock | 200 MHz, asynchronous | crossings synchronized or qualified and bounded by one core period | as A0 | rel-2 (crossings) |
+| scan shift | 100 MHz, 8 chains a partition, 9 at the top | every chain shifts with the right length and inversion at every level | as A0, with the spare flops on their chains | rel-2, `make check-scan`, `make eco-checks` |
+| insertion delay and skew | at most 640 ps, skew within 120 ps | 379.2 to 470.6 ps, skew 91.5 ps (SS); 216.1 to 267.1 ps, skew 51.0 ps (FF) | 379.2 to 470.7 ps, skew 91.5 ps (SS) | rel-2, `make check-clocks`, `make eco-checks` |
+| rate | one pair every 8 cycles at 16 lanes | 8.000 cycles a pair (16.000 at 8 lanes) | 8.000 cycles a pair (the bench with the A1 patch) | rel-2 (sign-off goals); bench workload at 8 lanes in CI |
+| latency, vector to first pixels | at most 20 cycles | 19 cycles | 19 cycles (the bench with the A1 patch) | rel-2 (sign-off goals) |
+| SLVT share | at most 25% of cells | final layouts: slice 7.5%, gather 14.4%, top 5.8% | top 5.8% | `scripts/check_vt.py` on rel-2's final DEFs |
+| utilization at start | 62% | slice 63.0% (listed), gather 62.0% | unchanged | rel-2, `make ci-checks` |
+| channels between partitions | at most 12 um | 11.97 um | unchanged | rel-2, `make ci-checks` |
+| routing layers | M6 in partitions, M7 at the top, M8 and M9 power | as specified | only routing above M1 changed | rel-2, `make ci-checks`; GDS XOR |
+| DRC, LVS, the router's check | no marker | every level passes all three | A1 gather and top pass | rel-2 |
+| A1 grant reserve | 60 ps of setup at SS on the priority's paths | met on every load of the priority with 17.0 ps over the reserve at the ECO's extraction of top-19 | the A1 layout meets setup by +5.4 ps overall | timing ECO log of top-19; rel-2 |
+| static IR drop | 0.5% in each partition, 2.0% at the top | slice 0.18%, gather 0.21%; top 1.93% (estimates) | gather 0.21%, top 1.93% (estimates) | rel-2 |
+| spare cells | 2 to 3% of cell area, every point within 20 um | slice 2.74%, gather 2.53%, every point within 17.2 and 8.3 um; top 2.49%, one point 21.1 um from a group (listed) | spares used: one flop, gates and two inverters at the top, gather's as in `eco/README.rst` | rel-2, `make ci-checks` |
+| cells | about 305,000 planned | 95,400 synthesized (4 x 11,525 + 26,334 + 23,021) at LANES 16 | no cell added | synthesis |
 
 The design is much smaller than the plan's estimate. Nothing was added to
 reach the planned count, and nothing was cut; `doc/plan.rst` gives the
