@@ -812,6 +812,96 @@ are beside this file.
      -
      - 0
      -
+   * - slice-so9
+     - ``7c5273f`` (branch ``cand``)
+     - ``fhs_slice``
+     - sign-off, SIGNOFF PASS (27 checks), in its default folder
+     - +18.2
+     - 0
+     - +8.0
+     -
+     - 0
+     - 2,394.8
+   * - gather-so8
+     - ``7c5273f`` (branch ``cand``)
+     - ``fhs_gather``
+     - sign-off, SIGNOFF PASS (27 checks), in its default folder
+     - +35.5
+     - 0
+     - +6.4
+     -
+     - 0
+     - 7,316.2
+   * - cand-3
+     - ``c96505d`` (branch ``cand``)
+     - ``fhs_top``
+     - final; A1 routed, flat timing of A1 -32.8 on gather's status bit
+     - +25.6 (ECO)
+     -
+     - -1.3 (A1 report, fast corner)
+     - 1,106 hold buffers at global route
+     - 0
+     -
+   * - gather-a1-so3
+     - ``6f8b011`` (branch ``cand``)
+     - ``fhs_gather_a1``
+     - sign-off, failed frozen (an unchanged net in the except list) and goals (21 nets rerouted, at most 20)
+     -
+     -
+     -
+     -
+     - 0
+     - 7,316.2
+   * - cand-4
+     - ``b853b2e`` (branch ``cand``)
+     - ``fhs_top``
+     - final
+     - +28.0
+     - 0
+     - -1.0
+     -
+     - 0
+     -
+   * - cand-5
+     - ``b853b2e`` with the resizer's hold repair at the fast corner
+     - ``fhs_top``
+     - final, not kept
+     - -17.2
+     -
+     - +12.4
+     -
+     - 0
+     -
+   * - cand-6
+     - ``0555642`` (branch ``cand``)
+     - ``fhs_top``
+     - final; A1 routed, A1 report -4.9 on gather's status bit
+     - +28.0
+     - 0
+     - +4.4
+     -
+     - 0
+     -
+   * - cand-6-so
+     - ``0555642`` (branch ``cand``)
+     - ``fhs_top``
+     - sign-off; 25 checks passed, none failed, DRC and the last checks still running at this record
+     - +28.0
+     - 0
+     - +4.4
+     -
+     -
+     -
+   * - cand-6-a1-so
+     - ``0555642`` (branch ``cand``)
+     - ``fhs_top_a1``
+     - sign-off; failed slack (gather's status bit) and frozen (an unchanged net in the except list, taken out in ``aa5397e``)
+     - -4.9
+     - -4.9
+     -
+     -
+     -
+     -
 
 top-4's flat timing across the levels misses by 10.3 ps at the slow corner,
 and the flow's final report, which loads both corners in one session, shows
@@ -861,3 +951,8 @@ the partitions' branch and route in all four placements; draw-0 and xbar-0
 are also rel-2's placement.
 slice-so8, gather-so7, cand-1 and cand-2 sign off the candidate on branch
 ``cand`` level by level (``candidate_signoff.rst``); its A1 is not built.
+slice-so9 and gather-so8 sign the partitions off again in the folders that
+the top's levels check reads. cand-3 to cand-6 rebuild the candidate's top
+from global route with the clock balance read at extracted capacitance,
+gather's A1 status bit timed with its repeaters and hold mended at the fast
+corner; cand-3 and cand-6 also route A1.

@@ -121,12 +121,185 @@ spine. Calling the detailed router twice more on the same route left the
 same count and was not kept. A1 of this A0 is therefore not built, and the
 candidate does not go to main until it is: v1.0 stays the design of main.
 
+cand-3: the clock balance read at extracted capacitance, and A1 routed
+-----------------------------------------------------------------------
+
+Three commits on ``7c5273f`` (branch ``cand``):
+
+* ``c96505d``: the clock balance and the hold repair at global route read
+  the routing layers' capacitance at 0.75 (``FHS_CLOCK_WIRE_CAP_SCALE``);
+* ``b058399`` and ``6f8b011``: the A1 route names, for each violation it
+  leaves, the spare group of the nearest spare cell that the change took,
+  and tries again without those groups (up to six tries).
+
+Skew: cause
+~~~~~~~~~~~
+
+cand-2 left 1.7 ps of the 120 ps skew limit across the levels at the slow
+corner: the top's registers 423.0 to 477.2 ps, the partitions' 479.3 to
+541.2 ps (``make check-clocks``). The balance on the global routes had
+read the top's main tree 28.4 ps later than the partitions' registers and
+put one delay buffer ahead of the partitions; the routed top shows the
+opposite. The same clock path read on cand-2's global routes and on its
+extracted layout, from the port to
+``u_write_port.g_slice[3].u_queue.head_register[68]``, came to 511.5 and
+463.3 ps: each net of the tree's trunk carried 1.3 to 1.7 times its
+extracted wire capacitance in the estimate (``clknet_0_clk`` 32.6 fF
+against 19.5 fF over 132.5 um). Over the tree's 215 nets with the
+double-spacing rule, the estimate gave 1,630 fF of wire and extraction
+1,220 fF (0.75); over the partitions' branch, whose 13 nets have no such
+rule, 102 fF and 92 fF (0.90). The layer values are fitted to signal nets
+with neighbours on both sides, and the estimate does not see the rule's
+spacing, so the main tree read about 48 ps late against the branch.
+
+cand-3 reads the balance and the hold repair at global route with the
+routing layers' capacitance at 0.75, and the flow's own values again
+after them. On cand-2's placement (placement and tree are the same) the
+balance read the main tree 9.0 ps late and added no buffer, and the hold
+repair took 1,106 buffers at 1,006 ends (790 in cand-2). Detailed routing
+left no violation; before the timing ECO setup read -110.5 ps (a write-port
+clock gate's enable) and hold +9.4 ps at the slow corner, after it +25.6
+and +44.4 ps (72 cells changed, 163 nets routed again).
+
+Own checks on cand-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - cand-3
+     - cand-2
+   * - clocks across the levels
+     - CLOCKS PASS: SS 420.9 to 510.8 ps, skew 89.9 ps; FF 243.1 to 285.0
+       ps, skew 41.8 ps
+     - SS skew 118.3 ps
+   * - flat timing
+     - FLAT TIMING PASS: setup +18.6 ps (SS, ``scan_in[4]`` into slice 0),
+       hold +6.8 ps (FF)
+     - +1.9 ps, +6.8 ps
+   * - scan shift
+     - SCAN PASS at every level
+     - pass
+   * - spares
+     - top: reach 20.8 um at (279, 1) um, as before; slice and gather pass
+     - 20.8 um
+   * - floorplan
+     - slice 63.0%; gather and top pass
+     - 63.0%
+   * - SLVT share
+     - slice 10.8%, gather 8.6%, top 2.7%
+     - top 2.7%
+
+The skew keeps 30.1 ps of the 120 ps at the slow corner.
+
+A1 of cand-3
+~~~~~~~~~~~~
+
+``make eco`` routed the top's change on the first try, in the spine group
+above the hub (``spare_spine_upper_0``), with every other wire held: 14 nets
+routed, no violation, no cell added, moved or resized. Gather's A1, the
+equivalence proofs of both A1 netlists, the GDS XOR below V1 and the bench's
+respin run on the A1 netlists passed. Flat timing of the A1 layout missed
+by 32.8 ps at the slow corner on gather's new status bit
+(``u_gather/spare_1_4_SDFHx1_7/QN`` through the two spare INVx1 repeaters
+of the top to ``u_reg_file.core_rdata[1]``), and the flow's report of the
+A1 top read -64.2 ps on the same path. The top's timing ECO times that
+path in A0 from gather's pin at ``FHS_STATUS_ARRIVAL`` after the mean
+clock arrival, on A0's wire: it read +39.9 ps there, 73 ps more than the
+A1 layout gives, since the two INVx1 repeaters that A1 puts on the wire
+(slews of 142 and 151 ps) are not in A0. The same report read -1.3 ps of
+hold at the fast corner on ``tw_data[253]``, a path that A1 does not touch
+and that the timing ECO, a session of the slow corner, does not time.
+
+cand-4 to cand-6: the status bit as A1 drives it, and hold at the fast corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each rebuilt the top on cand-3's placement, tree and global routes.
+
+* cand-4 (``b853b2e``) counts the repeaters: ``FHS_STATUS_ARRIVAL`` 385 ps
+  (310 before). The ECO sized 76 cells (72 in cand-3) and read setup
+  +26.5 ps with the status path timed; the final report read setup
+  +28.0 ps at the slow corner and hold -1.0 ps at the fast corner on
+  ``tw_data[253]``, which the continuous integration's flow check does not
+  pass.
+* cand-5 added a second session of the timing ECO at the fast corner with
+  the resizer's hold repair. For one end 2.0 ps under the 5 ps margin it
+  resized 639 cells and added 6 buffers (975 nets routed again); the slow
+  corner, which that session does not load, then read -17.2 ps of setup.
+  Not kept.
+* cand-6 (``0555642``) buffers each end under the margin alone, one
+  BUFx2 before its pin, up to three rounds: one buffer, 2 nets routed
+  again, hold +6.7 ps at the fast corner in the ECO. The final report read
+  setup +28.0 ps and hold +43.4 ps at the slow corner, hold +4.4 ps at the
+  fast corner, and the router left no violation.
+
+Sign-off of cand-6
+~~~~~~~~~~~~~~~~~~
+
+Level by level, in one development build and in each level's default
+folder, away from the specification's lock folder (the lock check did not
+compare). Power and drop rest on the typical-only SRAM models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - result
+     - setup at SS
+     - hold at FF
+   * - slice-so9
+     - ``fhs_slice``
+     - SIGNOFF PASS, 27 checks
+     - +18.2 ps
+     - +8.0 ps
+   * - gather-so8
+     - ``fhs_gather``
+     - SIGNOFF PASS, 27 checks
+     - +35.5 ps
+     - +6.4 ps
+   * - cand-6-so
+     - ``fhs_top``
+     - 25 checks passed and none failed when this record was written; DRC,
+       routing, coverage, bench, levels, goals and record still running
+     - +28.0 ps
+     - +4.4 ps
+   * - gather-a1-so3
+     - ``fhs_gather_a1``
+     - SIGNOFF FAIL: frozen (``_00228_``, in the except list, did not
+       change) and goals (21 nets rerouted, at most 20); 26 checks passed
+     - 
+     - 
+   * - cand-6-a1-so
+     - ``fhs_top_a1``
+     - FAIL on slack (-4.9 ps, ``u_gather/spare_out[0]`` to
+       ``u_reg_file.core_rdata[1]``) and frozen (the status output's net,
+       in the except list, did not change); the rest still running
+     - -4.9 ps
+     - 
+
+gather-a1-so3 ran on the A1 gather of cand-3, which cand-6 leaves as it
+was. The except lists of both A1 tables lose the two unchanged nets in
+``aa5397e``; no run has read them since.
+
+The project's own checks on cand-6: CLOCKS PASS (SS 420.8 to 511.0 ps,
+skew 90.1 ps; FF skew 41.9 ps), FLAT TIMING PASS (+18.6 ps setup at SS on
+``scan_in[4]``, +6.8 ps hold at FF), SCAN PASS at every level; on its A1
+layouts CLOCKS PASS (the same figures) and FLAT TIMING PASS (+18.6 ps).
+
 Left open
 ---------
 
-* The A1 route on the candidate top.
-* The clock skew margin across the levels (1.7 ps).
-* The top's spare reach (20.8 um) and the slice's start (63.0%), now that
-  the top routes in any placement tried.
-* The top's sign-off with the partitions' runs in their default folders.
-* One whole ``make signoff`` of the candidate from a clean checkout.
+* The top's A1 setup on gather's status bit: -4.9 ps in sign-off
+  (cand-6-a1-so), which times gather by its A1 Liberty view; flat timing
+  of the same A1 layouts passes, the status path not among the five worst
+  of its group (+22.3 ps and more), so the view and the flat netlist
+  disagree on gather's side of the path by at least 27 ps, which is not
+  traced yet. The A0 timing ECO should time the path with the two A1
+  repeaters in place, for instance by joining the two spare inverters to
+  the net for the ECO's timing alone, as it frees the status port now.
+* Gather's A1 route moves 21 nets against the goal of 20 (gather-a1-so3);
+  its script does not yet hold the other wires, as the top's does.
+* The top's spare reach (20.8 um) and the slice's start (63.0%).
+* One whole ``make signoff`` of the candidate from a clean checkout, and a
+  run of the continuous integration on it.

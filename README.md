@@ -88,11 +88,22 @@ The cure is built and measured on branch `cand`, not in main: the merge
 clock gates hang on the partitions' branch at the hub, the slice chains run
 as loops from their scan pins, and the tie is held until the timing ECO
 (`runs/candidate_signoff.rst`). The top then routes in all four placements
-tried, the slice and gather give SIGNOFF PASS, and flat timing passes
-(+1.9 ps setup, +6.8 ps hold); the top's sign-off passes all but the levels
-check, whose partition runs were made in other folders. It stays off main
-because its A1 top does not route metal-only (2 to 9 violations in four
-tries), and the clock skew across the levels leaves 1.7 ps of the 120 ps.
+tried, and the slice and gather give SIGNOFF PASS (slice-so9, gather-so8,
+in the folders that the top's levels check reads). From run cand-3 on, the
+clock balance and the hold repair at global route read the tree's
+double-spaced nets at their extracted capacitance (the estimate had put
+the main tree 48 ps late and added a delay ahead of the partitions): the
+skew across the levels is 90.1 ps, 29.9 ps inside the 120 ps (1.7 ps in
+cand-2), flat timing passes (+18.6 ps setup, +6.8 ps hold in cand-6), and the A1 top routes metal-only
+on its first try. The top's sign-off of cand-6 (cand-6-so) passed every check it had finished at this commit, slack among them (+28.0 ps setup at SS, +4.4 ps hold at FF, the figures of the flow's own final report), with its DRC and last checks still running. A1 still misses in
+two places, which keep the candidate off main: the top's A1 setup by
+4.9 ps on gather's new status bit, through the two spare INVx1 that A1
+puts on the top's wire (the A0 timing ECO times that path without them,
+and upsized the buffer they drive), and gather's A1 route, which moves 21
+nets against the goal of 20 (gather-a1-so3). The next steps are to time
+the A1 repeaters in the A0 timing ECO and to hold the other wires in
+gather's A1 route as the top's route does; one whole `make signoff` of the
+candidate has not been run.
 
 ## Targets and results
 
