@@ -162,7 +162,8 @@ $(B)/cts.done: $(B)/cts.in
 	touch $@
 
 # ROUTING
-# The top mends its last setup misses after detailed routing.
+# The top mends its last setup and hold misses after detailed routing, in a
+# session of the slow corner and then one of the fast corner.
 TIMING_ECO_LEVELS := fhs_top
 $(B)/grt.in: $(B)/cts.done FORCE
 	$(call stamp,$(B)/cts.in $(call STAGE_MK,route) $(if $(filter $(LEVEL),$(TIMING_ECO_LEVELS)),$(COMMON)/timing_eco.tcl),)
@@ -174,6 +175,7 @@ $(B)/grt.done: $(B)/grt.in
 $(B)/route.done: $(B)/grt.done
 	$(ORFS) do-5_2_route
 	$(if $(filter $(LEVEL),$(TIMING_ECO_LEVELS)),$(call layout_script,timing_eco,timing_eco,CORNERS=slow))
+	$(if $(filter $(LEVEL),$(TIMING_ECO_LEVELS)),$(call layout_script,timing_eco,timing_eco_fast,CORNERS=fast))
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call layout_script,write_def,routed_def,DB_FILE=$(B)/results/5_route.odb DEF_FILE=$(B)/routed.def)
 	touch $@

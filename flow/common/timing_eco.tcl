@@ -6,10 +6,25 @@
 # failing paths are mended by cell sizing and threshold swaps alone: the
 # other cells are locked while the changed ones are legalized, only the nets
 # of changed cells lose their wires, and the router routes those again.
-# Without a miss the database is left as it is. Hold is read by the final
-# report, one corner a session.
+# Without a miss the database is left as it is.
+#
+# Hold is mended where ECO_HOLD_MARGIN_<CORNER> is set (ECO_HOLD_MARGIN_SLOW,
+# ECO_HOLD_MARGIN_FAST): each end under that margin
+# takes one ECO_HOLD_BUFFER before its pin, up to three rounds, and only
+# where the end's setup slack can take the buffer. The session of the fast
+# corner (CORNERS=fast) mends hold alone, from the fast libraries.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+if { [llength $::env(CORNERS)] != 1 } {
+  utl::error FLW 946 "the timing ECO takes one corner a session, not '$::env(CORNERS)'"
+}
+set eco_corner $::env(CORNERS)
+if { $eco_corner == "slow" } {
+  load_design 5_2_route.odb 5_1_grt.sdc
+} else {
+  # the stage's SDC names the slow libraries, so the database is read alone
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/5_2_route.odb
+}
 
 # PARASITICS
 set ::eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
@@ -43,6 +58,47 @@ if { [info exists ::env(ECO_REPAIR_TCL)] } {
 }
 
 eco_extract
+set block [ord::get_db_block]
+set eco_changed 0
+
+# LEGALIZING AND ROUTING
+# Locked cells stay where they are; the changed cells find room beside them.
+# Every net of a changed cell is routed again, from new global routes.
+proc eco_place_and_route {changed} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" && $inst ni $changed } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && $net ni $nets } {
+        lappend nets $net
+      }
+    }
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  utl::info FLW 943 "timing ECO routed [llength $nets] nets again"
+}
+
+if { $eco_corner == "slow" } {
 eco_before_repair
 # The final report, which extracts the final DEF after fill, read -1.7 ps on
 # a scan input that read +10.0 ps here; the difference is not traced yet. So
@@ -51,14 +107,13 @@ set margin $::env(ECO_SETUP_MARGIN)
 set setup [eco_slack]
 utl::info FLW 940 [format "routed: setup %.1f ps at the slow corner, before fill" $setup]
 if { $setup >= $margin } {
-  utl::info FLW 941 "no timing ECO"
-  exit
-}
+  utl::info FLW 941 "no setup ECO"
+  eco_after_repair
+} else {
 
 # SIZING
 # Only cells on failing paths change; every cell keeps its place unless its
 # new size needs room.
-set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -89,46 +144,89 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 942 "timing ECO changed [llength $changed] cells"
-if { [llength $changed] == 0 } {
-  exit
+if { [llength $changed] > 0 } {
+  eco_place_and_route $changed
+  eco_extract
+  set eco_changed 1
+}
+utl::info FLW 944 [format "after the setup ECO: setup %.1f ps at the slow corner" [eco_slack]]
+}
 }
 
-# LEGALIZING
-# Locked cells stay where they are; the changed cells find room beside them.
-set locked {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" && $inst ni $changed } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# ROUTING
-# Every net of a changed cell is routed again, from new global routes.
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] && $net ni $nets } {
-      lappend nets $net
+# HOLD
+# Register and partition input pins whose hold slack lies under the margin,
+# with their setup slack where the corner times it
+proc eco_hold_ends {margin} {
+  set ends {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isSequential] && ![$master isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] == "CLOCK" } {
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if { $pin == "" } {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if { $slack < $margin } {
+        lappend ends [list $iterm $slack [get_property $pin slack_max]]
+      }
     }
   }
+  return $ends
 }
-global_route -start_incremental
-foreach net $nets {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
-utl::info FLW 943 "timing ECO routed [llength $nets] nets again"
 
-eco_extract
-utl::info FLW 944 [format "after the ECO: setup %.1f ps at the slow corner" [eco_slack]]
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+set hold_variable ECO_HOLD_MARGIN_[string toupper $eco_corner]
+if { [info exists ::env($hold_variable)] } {
+  set hold_margin $::env($hold_variable)
+  set buffer_master [[ord::get_db] findMaster $::env(ECO_HOLD_BUFFER)]
+  if { $buffer_master == "NULL" } {
+    utl::error FLW 947 "no cell $::env(ECO_HOLD_BUFFER) for the hold ECO"
+  }
+  set added 0
+  for {set round 0} {$round < 3} {incr round} {
+    set ends [eco_hold_ends $hold_margin]
+    utl::info FLW 948 [format "hold at the %s corner: %.1f ps, %d ends under %.1f ps" \
+      $eco_corner [sta::worst_slack -min] [llength $ends] $hold_margin]
+    set buffers {}
+    foreach end $ends {
+      lassign $end iterm slack setup
+      # the buffer's own delay and the setup margin must fit where setup is timed
+      if { $eco_corner == "slow" && $setup < $::env(ECO_SETUP_MARGIN) + 30.0 } {
+        utl::warn FLW 949 [format "hold end %s/%s (%.1f ps) keeps %.1f ps of setup, too little for a buffer" \
+          [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slack $setup]
+        continue
+      }
+      set inst [$iterm getInst]
+      set net [$iterm getNet]
+      set name eco_hold_${eco_corner}_$added
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set new_net [odb::dbNet_create $block ${name}_out]
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+      $iterm connect $new_net
+      set location [$inst getLocation]
+      $buffer setLocation [lindex $location 0] [lindex $location 1]
+      $buffer setPlacementStatus PLACED
+      lappend buffers $buffer
+      incr added
+    }
+    if { [llength $buffers] == 0 } {
+      break
+    }
+    eco_place_and_route $buffers
+    eco_extract
+    set eco_changed 1
+  }
+  utl::info FLW 950 [format "hold ECO at the %s corner: %d buffers, hold %.1f ps, setup %.1f ps" \
+    $eco_corner $added [sta::worst_slack -min] [sta::worst_slack -max]]
+}
+
+if { $eco_changed } {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+}

@@ -119,6 +119,10 @@ export SETUP_SLACK_MARGIN = 100
 # (constraints/fhs_top.func.sdc); the stages before it keep the plain ones,
 # since any change there moves the tree.
 export FHS_GRT_PORT_MARGIN = 40
+# The balance of the clock branch and the hold repair at global route read
+# the routing layers' capacitance at this share (global_route_hold.tcl):
+# extraction of the tree's double-spaced nets gave 0.75 of the estimate.
+export FHS_CLOCK_WIRE_CAP_SCALE = 0.75
 export HOLD_SLACK_MARGIN = 20
 # The tree crosses a die of 300 um to 11,700 sinks: low-threshold buffers of
 # large drive keep its insertion delay inside the specification's 640 ps.
@@ -134,6 +138,11 @@ export FHS_PRIORITY_ARRIVAL = 140
 # the top's tree reaches at 177 ps, 305 ps after the top's mean arrival of
 # 421 ps; the port's driver then counts the top's wire once more
 export FHS_STATUS_ARRIVAL = 310
+# the crossbar's merge registers' mean clock arrival ahead of the slices'
+# registers' (cts_after.tcl): the far returns from slices 0 and 1 kept 19
+# ps or more of setup on the global routes in three of four placements
+# tried, and the near returns' hold is met with less repair than at zero
+export FHS_CROSSBAR_LEAD = 15
 export FHS_PARTITION_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export FHS_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 
@@ -157,6 +166,14 @@ export PRE_FINAL_REPORT_TCL = $(FHS_TOP_DIR)/layer_rc.tcl
 # later mean arrival (about 6 ps more on a scan input): at 20 ps the top met
 # by 3.3 ps and flat timing missed by 3.2 ps.
 export ECO_SETUP_MARGIN = 30
+# Hold is mended on the routed database too (flow/common/timing_eco.tcl),
+# one buffer before each end under the margin: the scan hops from the main
+# tree into the merge registers, on the partitions' branch, share only the
+# clock port with them, so the derates count on both whole paths, which the
+# repair at global route sees only on estimated wires.
+export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+export ECO_HOLD_MARGIN_SLOW = 15
+export ECO_HOLD_MARGIN_FAST = 5
 # The ECO times the grant reserve on every load of the priority, free of its
 # ties (priority_eco.tcl). The repair after the tree keeps it only on the
 # gates behind the priority module's own tie: freed there as well, the

@@ -6,6 +6,7 @@
 # branch is made early and the two sides are then evened out by buffers
 # ahead of the later one.
 source $::env(FHS_TOP_DIR)/geometry.tcl
+source $::env(FHS_TOP_DIR)/clock_arrival.tcl
 global fhs
 fhs_geometry
 
@@ -15,22 +16,6 @@ set buffer_master [$db findMaster $::env(FHS_PARTITION_CLOCK_BUFFER)]
 set delay_master [$db findMaster $::env(FHS_CLOCK_DELAY_BUFFER)]
 set port_net [[$block findBTerm clk] getNet]
 
-proc fhs_buffer {master name input location} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
-  [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $block ${name}_out]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-  $inst setLocation [ord::microns_to_dbu [lindex $location 0]] [ord::microns_to_dbu [lindex $location 1]]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-proc fhs_output_net {inst} {
-  return [[$inst findITerm Y] getNet]
-}
-
 # The branch starts with a buffer of its own beside the port, so that the
 # port's load stays the same while the branch is tuned below.
 # GATED BRANCHES
@@ -39,15 +24,11 @@ proc fhs_output_net {inst} {
 # them that much setup. Each gate whose registers are early by more than
 # a step takes delay buffers ahead of its clock pin.
 set_propagated_clock [all_clocks]
-proc fhs_mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [sta::pin_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / max(1, [llength $pins])}]
-}
+# The crossbar's merge registers hang on the partitions' branch below
+# (CROSSBAR MERGE REGISTERS), so their gates take no delay buffers here.
 set gated {}
 set free {}
+set merge_gates {}
 set index 0
 foreach inst [$block getInsts] {
   if { ![string match SDF* [[$inst getMaster] getName]] } {
@@ -76,6 +57,9 @@ foreach inst [$block getInsts] {
   }
   if { $gate != "" } {
     dict lappend gated $gate "[$inst getName]/CLK"
+    if { [fhs_merge_register $inst] && $gate ni $merge_gates } {
+      lappend merge_gates $gate
+    }
   } elseif { [incr index] % 16 == 0 } {
     lappend free "[$inst getName]/CLK"
   }
@@ -85,6 +69,9 @@ set free_pins [get_pins $free]
 set target [fhs_mean_arrival $free_pins]
 set gate_buffers 0
 dict for {gate pins} $gated {
+  if { $gate in $merge_gates } {
+    continue
+  }
   set pins [get_pins [lrange $pins 0 7]]
   set clock_pin [[$block findInst $gate] findITerm CLK]
   for {set step 0} {$step < 20} {incr step} {
@@ -129,45 +116,12 @@ foreach held $::sram_clocks {
 set ::sram_clocks {}
 utl::info FLW 70 "[llength $partition_pins] partition clock pins on their own branch"
 
-# INSERTION DELAY INSIDE THE PARTITIONS
-# From each view's clock tree path arcs: the middle of the least and the
-# greatest delay at the smallest input slew, rising.
-proc fhs_internal_insertion {master} {
-  foreach lib $::env(SLOW_LIB_FILES) {
-    if { [file tail $lib] != "${master}_slow.lib" } {
-      continue
-    }
-    set file [open $lib]
-    set text [read $file]
-    close $file
-    set start [string first {pin("clk")} $text]
-    set values {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-      set at [string first "timing_type : $kind" $text $start]
-      regexp -start $at {values\("([0-9.]+)} $text -> first
-      lappend values $first
-    }
-    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-  }
-  utl::error FLW 71 "No slow view of $master among the libraries."
-}
-
 # BALANCE
 # Compares the mean clock arrival at the top's registers with that at the
 # partitions' registers, and adds a delay buffer ahead of the earlier side
 # until they meet within a step.
 set_propagated_clock [all_clocks]
-set sample {}
-set index 0
-foreach inst [$block getInsts] {
-  if { [string match SDF* [[$inst getMaster] getName]] && [incr index] % 16 == 0 } {
-    set clock [[$inst findITerm CLK] getNet]
-    if { $clock != "NULL" && ![string match reg_clk* [$clock getName]] } {
-      lappend sample "[$inst getName]/CLK"
-    }
-  }
-}
-set sample_pins [get_pins $sample]
+set sample_pins [fhs_top_sample]
 foreach iterm $partition_pins {
   set master [[[$iterm getInst] getMaster] getName]
   set internal($master) [fhs_internal_insertion $master]
@@ -229,6 +183,52 @@ for {set step 0} {$step < 12} {incr step} {
 utl::info FLW 75 [format "%d delay buffers ahead of the slices: slice registers %.1f ps, gather registers %.1f ps" \
   $slice_buffers [fhs_pin_arrival fhs_slice] [fhs_pin_arrival fhs_gather]]
 
+# CROSSBAR MERGE REGISTERS
+# Each merge register takes one slice's return through one selecting gate,
+# so its clock has a window of some 40 ps against the slices' registers:
+# the far returns (slices 0 and 1) need it late for setup, the near ones
+# (slices 2 and 3) early enough for hold. On the main tree that clock
+# came from five levels deep behind nets across the crowded centre, and
+# the global routes moved it 30 to 90 ps against the slices'. Its gates
+# hang instead on the partitions' branch: a buffer fed from the hub
+# buffer, beside the slices' and gather's feeds, drives them down the
+# spine, and delay buffers at the hub ahead of it bring the merge
+# registers' mean arrival FHS_CROSSBAR_LEAD before the slices' registers'.
+# Slices and merge registers then share the way from the port to the hub,
+# and every later balance moves them together.
+if { [llength $merge_gates] != 2 } {
+  utl::error FLW 78 "Expected the crossbar's two merge clock gates, found [llength $merge_gates]."
+}
+set merge_sample {}
+dict for {gate pins} $gated {
+  if { $gate in $merge_gates } {
+    lappend merge_sample {*}[lrange $pins 0 31]
+  }
+}
+set merge_sample [get_pins $merge_sample]
+set crossbar_feed [fhs_output_net $head]
+set crossbar [fhs_buffer $buffer_master crossbar_clock_hub $crossbar_feed $hub]
+foreach gate $merge_gates {
+  set clock_pin [[$block findInst $gate] findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [fhs_output_net $crossbar]
+}
+set crossbar_buffers 0
+for {set step 0} {$step < 12} {incr step} {
+  set lead [expr {[fhs_pin_arrival fhs_slice] - [fhs_mean_arrival $merge_sample]}]
+  if { $lead - $::env(FHS_CROSSBAR_LEAD) < 8.0 } {
+    break
+  }
+  set input [[$crossbar findITerm A] getNet]
+  set delay [fhs_buffer $delay_master crossbar_clock_delay_$step $input $hub]
+  [$crossbar findITerm A] disconnect
+  [$crossbar findITerm A] connect [fhs_output_net $delay]
+  incr crossbar_buffers
+}
+estimate_parasitics -placement
+utl::info FLW 79 [format "crossbar merge clock gates on the partitions' branch behind %d delay buffers: merge registers %.1f ps, slice registers %.1f ps" \
+  $crossbar_buffers [fhs_mean_arrival $merge_sample] [fhs_pin_arrival fhs_slice]]
+
 set added 0
 lassign [fhs_arrivals] top partitions
 utl::info FLW 72 [format "clock arrival before balancing: top registers %.1f ps, partition registers %.1f ps" $top $partitions]
@@ -282,6 +282,13 @@ foreach load [get_pins -of_objects $tie_net -filter "direction == input"] {
     lappend grant_pins {*}[get_pins -of_objects [get_cells -of_objects $gate_input] -filter "direction == output"]
   }
 }
+# A1 takes the tie's place with a spare flop and keeps the inverter behind
+# it, so the repairs after the tree and at global route must leave both.
+# In other placements than the landed one their buffer removal took both
+# out; they stay untouched to the end of the hold repair at global route
+# (global_route_hold.tcl).
+set_dont_touch $tie
+set_dont_touch [get_cells -of_objects [get_pins -of_objects $tie_net -filter "direction == input"]]
 set period [get_property [get_clocks clk] period]
 set_max_delay [expr {$period - $::env(FHS_GRANT_RESERVE)}] -through $grant_pins
 utl::info FLW 77 "Grant reserve of $::env(FHS_GRANT_RESERVE) ps through [llength $grant_pins] gates: [lmap pin $grant_pins {get_full_name $pin}]"
