@@ -92,6 +92,9 @@ eco_connect $gate(AO22x1) B2 $kept
 eco_connect $gate(AO22x1) Y $next
 eco_connect $flop D $next
 
-eco_route
+# ROUTING
+# Every other net's wire is held, so that the change moves no wire it does
+# not join (eco_route); the route moved 19 to 21 nets without the hold.
+eco_route 1 [eco_spare_group $flop]
 eco_check_cells $before
 eco_write
