@@ -167,6 +167,11 @@ module fhs_tb #(
   int accept_cycles [$];
   int latency_max = 0;
   int latency_pairs = 0;
+  bit bound_check = 1'b0;                  // hold every pair to the latency bound
+  int ready_low_cycle = -1;                // last cycle with px0_ready or px1_ready low
+  int bound_pairs = 0;
+  int bound_skipped = 0;
+  int bound_max = 0;
   int tw_accept_cycles [$];
   int tw_accepted = 0;
   int vec_accept_cycles [$];
@@ -449,6 +454,25 @@ module fhs_tb #(
     end
   endfunction
 
+  // The bound holds for a pair whose pixel ports were both ready from its
+  // acceptance until its first beats, and that met no conflict.
+  function automatic void check_bound(pair_rec rec);
+    int first;
+    int latency;
+    first = rec.first_valid[0] > rec.first_valid[1] ? rec.first_valid[0] : rec.first_valid[1];
+    latency = first - rec.accept_cycle;
+    if (ready_low_cycle >= rec.accept_cycle) begin
+      bound_skipped++;
+      return;
+    end
+    bound_pairs++;
+    if (latency > bound_max)
+      bound_max = latency;
+    if (latency > 20)
+      fail($sformatf("pair %0d accepted at cycle %0d with both pixel ports ready from then on: first beats on px0 and px1 at cycles %0d and %0d, %0d cycles, at most 20 are allowed",
+                     rec.id, rec.accept_cycle, rec.first_valid[0], rec.first_valid[1], latency));
+  endfunction
+
   function automatic void pixel_step(int port);
     logic valid;
     logic [511:0] data;
@@ -478,8 +502,11 @@ module fhs_tb #(
       if ($isunknown(data))
         fail($sformatf("px%0d_data has unknown bits in a valid beat", port));
       if (expected[port].size() > 0) begin
-        if (expected[port][0].beats[port] == 0 && expected[port][0].first_valid[port] < 0)
+        if (expected[port][0].beats[port] == 0 && expected[port][0].first_valid[port] < 0) begin
           expected[port][0].first_valid[port] = cycle;
+          if (bound_check && expected[port][0].first_valid[1 - port] >= 0)
+            check_bound(expected[port][0]);
+        end
       end
       if (ready)
         take_beat(port, data);
@@ -629,6 +656,8 @@ module fhs_tb #(
       flush_expected();
     pixel_step(0);
     pixel_step(1);
+    if (px0_ready !== 1'b1 || px1_ready !== 1'b1)
+      ready_low_cycle = cycle;
     vector_step();
     write_step();
     if (expected[0].size() + expected[1].size() + stim.vectors.size() + stim.writes.size() == 0)
@@ -1190,6 +1219,73 @@ module fhs_tb #(
     px_ready_pct[0] = 100;
     px_ready_pct[1] = 100;
     check_status_and_clamps();
+    pacing_sweep();
+    finish_pass();
+  endtask
+
+  // PACING AFTER PIXEL STALLS
+  // Both references of a pair start in one tile column and lie in different
+  // slices, so no pair meets a conflict.
+  function automatic pairvec_t column_pair();
+    int dx;
+    int dy;
+    dx = pick(0, 7);
+    dy = pick(0, 7);
+    return stim.make_pair(pick(8, 18), pick(0, 3), dx, dy, dx, dy);
+  endfunction
+
+  // Stalls of 19 to 26 cycles on px0, px1 and both while vectors stream in,
+  // four of each after random gaps, so that they start at different points
+  // of a pair; every pair accepted after a stall must reach both ports within
+  // the bound.
+  task automatic pacing_sweep();
+    int repeats;
+    int batches;
+    repeats = 4;
+    // CONFLICTS must not change during the sweep
+    rm_conflicts_high = 32'h7fffffff;
+    reg_check(A_CONFLICTS);
+    set_frame(64, 32);
+    stim.populate(0, 8, 0, 12, 5);
+    stim.populate(1, 8, 0, 12, 5);
+    drain();
+    // 3 x 8 x repeats stalls of up to 100 cycles each
+    batches = 3 * 8 * repeats * 100 / (128 / lanes) / 64 + 1;
+    for (int k = 0; k < batches; k++) begin
+      for (int i = 0; i < 64; i++)
+        stim.batch_pairs.push_back(column_pair());
+      stim.add_batch(64);
+    end
+    stim.link_batches(ALTERNATE);
+    bound_check = 1'b1;
+    // the first batch's forward vectors come alone
+    wait_cycles(3 * 64 + 100);
+    for (int ports = 1; ports <= 3; ports++) begin
+      for (int length = 19; length <= 26; length++) begin
+        for (int k = 0; k < repeats; k++) begin
+          wait_cycles(pick(40, 40 + 256 / lanes));
+          if (stim.vectors.size() == 0)
+            fail("bench error: the vectors ran out before the last stall");
+          px_ready_pct[0] = ports[0] ? 0 : 100;
+          px_ready_pct[1] = ports[1] ? 0 : 100;
+          wait_cycles(length);
+          px_ready_pct[0] = 100;
+          px_ready_pct[1] = 100;
+        end
+      end
+    end
+    drain();
+    bound_check = 1'b0;
+    if (bound_pairs < 3 * 8 * repeats)
+      fail($sformatf("bench error: only %0d pairs held to the bound", bound_pairs));
+    reg_check(A_CONFLICTS);
+    check_status_and_clamps();
+    note($sformatf("%0d pairs within the bound, largest latency %0d cycles; %0d pairs met a stall", bound_pairs, bound_max, bound_skipped));
+  endtask
+
+  task automatic run_pacing();
+    start_up();
+    pacing_sweep();
     finish_pass();
   endtask
 
@@ -2227,6 +2323,7 @@ module fhs_tb #(
       "conflicts": run_conflicts();
       "vectors": run_vectors();
       "backpressure": run_backpressure();
+      "pacing": run_pacing();
       "writes": run_writes();
       "cache": run_cache();
       "advance": run_advance();
