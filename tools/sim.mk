@@ -38,7 +38,7 @@ sim-bench: $(SIM_OUT)/verilator/fhs_tb
 	$(call sim_runs,$(SIM_OUT)/verilator/fhs_tb,$(SIM_RUNS))
 
 # LANES 8, built in its own folder
-SIM_LANES8_RUNS := +test=workload +test=formats +test=widths +test=race +test=cache
+SIM_LANES8_RUNS := +test=workload +test=formats +test=widths +test=race +test=cache +test=pacing
 
 # The partitions take no parameter from the top, since they are hardened at
 # their default, so the 8-lane build compiles copies of the RTL whose
