@@ -114,8 +114,10 @@ module fhs_gather #(
   );
 
   // PACING
-  wire stall0;
-  wire stall1;
+  wire       stall0;
+  wire       stall1;
+  wire [3:0] waiting0;
+  wire [3:0] waiting1;
 
   fhs_gather_pacer #(
     .LANES (LANES)
@@ -125,6 +127,8 @@ module fhs_gather #(
     .vec_valid    (vec_valid),
     .vec_backward (vec_data[63]),
     .stall        (stall0 | stall1),
+    .waiting0     (waiting0),
+    .waiting1     (waiting1),
     .vec_ready    (vec_ready)
   );
 
@@ -196,7 +200,8 @@ module fhs_gather #(
     .rt_data       (rt0_data),
     .px_credit     (px0_credit),
     .px_valid      (px0_valid),
-    .px_data       (px0_data)
+    .px_data       (px0_data),
+    .waiting       (waiting0)
   );
 
   // PATH 1, NEWER SLOT
@@ -247,7 +252,8 @@ module fhs_gather #(
     .rt_data       (rt1_data),
     .px_credit     (px1_credit),
     .px_valid      (px1_valid),
-    .px_data       (px1_data)
+    .px_data       (px1_data),
+    .waiting       (waiting1)
   );
 
 endmodule

@@ -7,6 +7,8 @@ module fhs_gather_pacer #(
   input  wire vec_valid,
   input  wire vec_backward,
   input  wire stall,            // a beat sequencer could not issue
+  input  wire [3:0] waiting0,   // beats in path 0's return buffer and pixel queue
+  input  wire [3:0] waiting1,
   output reg  vec_ready
 );
 
@@ -14,12 +16,26 @@ module fhs_gather_pacer #(
 
   // vec_ready decided in cycle n lets the top accept a vector in n + 2, which
   // arrives here in n + 3, is clamped in n + 4 and starts its pair in n + 5 at
-  // the earliest. The first pixel beats leave the top 14 cycles after the
-  // start, so a start by n + 8 keeps the latency at 20 or less. A limit of 3
-  // cycles past the earliest start lets a forward vector arrive and give back
-  // its share before the backward vector behind it must be let in.
+  // the earliest. The first pixel beats are valid at the top 13 cycles after
+  // the start (right beat issued in s + 1, returned in s + 11, sent at once,
+  // pixel queue head in s + 13), so a start by n + 8 keeps the latency at 19.
+  // A limit of 3 cycles past the earliest start lets a forward vector arrive
+  // and give back its share before the backward vector behind it must be let
+  // in.
   localparam [4:0] START_DELAY = 5'd5;
   localparam [4:0] START_LIMIT = 5'd8;
+
+  // A row group issues only against a free return buffer entry, so beats
+  // that wait at a path's output can hold back a new pair's start. Say w
+  // beats wait (buffer entries taken and pixel queue credits in use) and u
+  // beats of earlier pairs are not yet issued. With the pixel ports ready
+  // from the acceptance in n + 2, the queue gives a beat a cycle from n + 2
+  // and each credit is back in gather two cycles later, so the j-th beat in
+  // line frees its entry by n + j. With 11 entries the new pair's first row
+  // group then issues by n + w + u - 10, and its first pixels are valid by
+  // n + w + u + 3. The backlog is at least u, so w plus the backlog at most
+  // 19 keeps the latency at 20.
+  localparam [5:0] WAIT_LIMIT = 6'd19;
 
   // BACKLOG
 
@@ -38,12 +54,20 @@ module fhs_gather_pacer #(
 
   // Both outcomes of the port are prepared from registers, so the port
   // only selects.
+  wire [5:0] ahead0;
+  wire [5:0] ahead1;
   wire fits;
   wire fits_after_refund;
   wire allow;
 
-  assign fits = (backlog <= START_LIMIT);
-  assign fits_after_refund = (backlog <= START_LIMIT + PAIR_CYCLES);
+  assign ahead0 = {1'b0, backlog} + {2'b00, waiting0};
+  assign ahead1 = {1'b0, backlog} + {2'b00, waiting1};
+  assign fits = (backlog <= START_LIMIT)
+              & (ahead0 <= WAIT_LIMIT)
+              & (ahead1 <= WAIT_LIMIT);
+  assign fits_after_refund = (backlog <= START_LIMIT + PAIR_CYCLES)
+                           & (ahead0 <= WAIT_LIMIT + {1'b0, PAIR_CYCLES})
+                           & (ahead1 <= WAIT_LIMIT + {1'b0, PAIR_CYCLES});
   assign allow = fits | (refund & fits_after_refund);
 
   // NEXT BACKLOG

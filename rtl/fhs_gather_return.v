@@ -15,7 +15,9 @@ module fhs_gather_return #(
 
   input  wire                px_credit,
   output reg                 px_valid,
-  output wire [511:0]        px_data
+  output wire [511:0]        px_data,
+
+  output wire [3:0]          waiting        // beats here and in the pixel queue
 );
 
   localparam BEAT = 32 * LANES;
@@ -26,8 +28,9 @@ module fhs_gather_return #(
   // the first beat of a row group and given back when the output beat
   // leaves, 12 or 13 cycles later with the pixel port ready. vec_ready lets
   // pairs start no closer than the pacing backlog allows, which keeps at
-  // most 10 entries taken at either lane count (9 in a sustained workload),
-  // so 11 leave one spare.
+  // most 10 entries taken at either lane count while the pixel port is ready
+  // (9 in a sustained workload), so 11 leave one spare. A stalled port lets
+  // the sequencer take all 11, and the pacer then counts them as waiting.
   localparam [3:0] DEPTH = 4'd11;
 
   // RESERVATION
@@ -224,6 +227,9 @@ module fhs_gather_return #(
   assign reserved_sent = reserved_kept - 4'd1;
   assign credits_kept = credits + {2'd0, px_credit};
   assign credits_sent = credits_kept - 3'd1;
+
+  // PACING
+  assign waiting = reserved + {1'b0, 3'd4 - credits};
 
   always @(posedge clk) begin
     if (!rst_n) begin
