@@ -302,9 +302,11 @@ With the two references of each pair in different slices and both pixel
 ports ready, the block sustains one pair every ``128/LANES`` cycles, 8 at 16
 lanes. The latency of a pair is counted from the cycle in which its backward
 vector is accepted to the cycle in which its first beat is valid on both
-pixel ports. Without conflicts it is at most 20 cycles. ``vec_ready`` is
-held low while a backward vector accepted in that cycle could not start its
-pair within this bound, so forward vectors are paced with the backward ones.
+pixel ports. Without conflicts, and with both pixel ports ready from the
+acceptance on, it is at most 20 cycles. ``vec_ready`` is held low while a
+backward vector accepted in that cycle could not reach both pixel ports
+within this bound, behind the beats that already wait in gather and in the
+pixel queues, so forward vectors are paced with the backward ones.
 As any vector let in could be a backward one, ``vec_ready`` is high in at
 most one cycle of three, and forward vectors alone take three cycles each.
 The pair rate above holds while backward vectors are offered at least as

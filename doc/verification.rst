@@ -45,7 +45,10 @@ the two-state simulator, and all twelve also pass in the four-state one.
        and ``CLAMPS``
    * - ``backpressure``
      - random stalls on both pixel ports; ``CONFLICTS`` stays 0 for pairs in
-       different slices while one port stops
+       different slices while one port stops; then stalls of 19 to 26 cycles
+       on either port and on both, four of each, while pairs stream in, and
+       every pair whose ports were ready from its acceptance must meet the
+       20-cycle latency (``+test=pacing`` runs this part alone)
    * - ``writes``
      - tile writes under full read load against the minimum write rate
    * - ``cache``
@@ -99,8 +102,8 @@ LANES
 
 ``fhs_tb`` passes its ``LANES`` parameter to ``fhs_top``. ``make
 sim-bench-lanes8`` builds the bench at 8 lanes in its own folder and runs
-``workload``, ``formats``, ``widths``, ``race`` and ``cache``. ``make
-sim-lanes24-fails`` elaborates the bench at 16 lanes, which must succeed, and
+``workload``, ``formats``, ``widths``, ``race``, ``cache`` and ``pacing``.
+``make sim-lanes24-fails`` elaborates the bench at 16 lanes, which must succeed, and
 at 24, which must stop with an error at the LANES check. CI runs both ahead of
 the sign-off groups, as own checks held to ``signoff/pending`` under the keys
 ``bench-lanes8`` and ``lanes24-fails``.
@@ -119,7 +122,8 @@ Results
      - ``workload``: 8.000 cycles a pair, 19 cycles of latency; ``writes``:
        8.000 and 2.000 cycles a write; ``cache``: pools of 98 to 105 tiles;
        ``race``: 51 rows absent or part written, 30 clears followed at once
-       by a sector write
+       by a sector write; ``backpressure``: 823 pairs after stalls, at most
+       19 cycles of latency
    * - the twelve runs, four states
      - pass
      - ``workload``: 8.000 cycles a pair, 16 cycles of latency
@@ -128,8 +132,9 @@ Results
      - 16 of 16 items
    * - ``sim-bench-lanes8``
      - pass
-     - five runs on copies of the RTL whose LANES default is 8: 16.000
-       cycles a pair, 19 cycles of latency
+     - six runs on copies of the RTL whose LANES default is 8: 16.000
+       cycles a pair, 19 cycles of latency; ``pacing``: 447 pairs after
+       stalls, at most 19 cycles of latency
    * - ``sim-lanes24-fails``
      - pass
      - the error names ``fhs_unsupported_lanes``; the same target with 16 in
