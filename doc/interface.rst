@@ -229,11 +229,13 @@ its kind.
      - ``tw_addr[20]`` slot, ``tw_addr[19:10]`` ``ty``, ``tw_addr[9:0]``
        ``tx``. ``tw_data[0]`` present, ``tw_data[2:1]`` count code,
        ``tw_data[10:3]`` pointer, ``tw_data[22:11]`` the four width codes
-       (R in 13:11). The slice follows from ``tx`` and the slot. A tag write
-       with present 0 clears the entry.
+       (R in 13:11). ``tw_data[255:23]`` are ignored. The slice follows
+       from ``tx`` and the slot. A tag write with present 0 clears the entry.
 
 Other address bits are ignored. Commands to one slice take effect in the
-order they were accepted. Commands to different slices are independent.
+order they were accepted. Commands to different slices are independent. A
+command accepted 24 or more cycles before a pair's backward vector is seen
+by every beat of that pair.
 
 The store is a cache that the writer fills. To place a tile, the writer
 clears every tag entry that points at any of the sectors it will reuse,
@@ -241,10 +243,10 @@ writes the new sectors, then writes the new tag. A beat therefore never pairs an
 with new sectors.
 
 Under full read load each slice takes a waiting write within 8 cycles, so
-the port accepts at least one write every 8 cycles to any one slice, and one
-every 2 cycles when writes go to the four slices in turn. ``tw_ready`` is
-low while any slice's queue could overflow, so a writer that floods one
-slice slows the others.
+the port accepts at an average of at least one write every 8 cycles to any
+one slice, with single gaps of up to 9 cycles, and one every 2 cycles when
+writes go to the four slices in turn. ``tw_ready`` is low while any slice's
+queue could overflow, so a writer that floods one slice slows the others.
 
 Vectors
 -------
