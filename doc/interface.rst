@@ -282,7 +282,10 @@ result.
 
 Each reference block is clamped into the frame: ``x + dx`` to
 ``[0, 8*width - 8]`` and ``y + dy`` to ``[0, 8*height - 8]``. A reference
-that the clamp moved is counted in ``CLAMPS``.
+that the clamp moved is counted in ``CLAMPS``. Each reference is clamped
+with the frame size at its own vector's acceptance. A vector accepted after
+the ``reg_ack`` of a ``FRAME_SIZE`` write uses the new size, and one in
+flight at the write may use either.
 
 Pixel beats
 -----------
@@ -292,10 +295,14 @@ beats, in row order. At 16 lanes a beat holds rows ``2k`` and ``2k+1`` of the
 block, pixel ``i`` in bits ``32i+31:32i`` with ``i = 8*(row - 2k) + column``.
 At 8 lanes a beat holds one row in bits 255:0 and bits 511:256 are 0. Blocks
 leave each port in the order of their backward vectors. The two ports are
-independent, so one can run ahead of the other by the depth of the buffers.
+independent, so one can run ahead of the other by up to ``15 + 64/LANES``
+beats, 19 at 16 lanes and 23 at 8 lanes. These are the 11-entry return
+buffer and the 4-entry pixel queue of the stalled path, and one pair of
+lockstep.
 
 A row whose tile is absent (not present, or other high coordinates) gives
-zero pixels and sets ``STATUS.miss``.
+zero pixels and sets ``STATUS.miss``. ``STATUS.miss`` is set when the slice
+reads the row, before the beat leaves the pixel port.
 
 Rate and latency
 ----------------
