@@ -322,7 +322,10 @@ with the current batch's backward vectors.
 
 When both references need one slice in the same cycle, one of them waits.
 A0 gives the slice to the forward reference on every conflict. Each conflict
-adds one to ``CONFLICTS``. The outcome of a conflict changes only timing,
+adds one to ``CONFLICTS``. Both paths of a pair issue their first beat
+requests in the same cycle, each path one request a cycle alternating
+between its two columns, and a pair's requests follow the previous pair's
+as soon as lockstep allows. The outcome of a conflict changes only timing,
 never data.
 
 Beats and tile writes on one tile
