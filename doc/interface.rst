@@ -419,10 +419,11 @@ Registers
      - 0
      - references moved by the clamp, wrapping
 
-Other addresses read 0 and ignore writes. Unused bits read 0. A miss in the
-same cycle as the read of ``STATUS`` that clears it sets the bit again.
-Likewise, events in the same cycle as the write that clears ``CONFLICTS`` or
-``CLAMPS`` are counted after the clear.
+Other addresses read 0 and ignore writes. Writes to ``ID`` and ``STATUS``
+are ignored. Unused bits read 0. A miss in the same cycle as the read of
+``STATUS`` that clears it sets the bit again. Likewise, events in the same
+cycle as the write that clears ``CONFLICTS`` or ``CLAMPS`` are counted after
+the clear.
 
 Register port
 -------------
