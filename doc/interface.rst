@@ -448,16 +448,20 @@ A core reset (``rst_n`` low):
 * Clears every tag entry afterwards. This takes 256 cycles. ``tw_ready`` and
   ``vec_ready`` are low and ``STATUS.ready`` is 0 until it is done. The
   sector pool keeps its contents, but no tag points at them.
-* Holds ``px0_valid`` and ``px1_valid`` low.
+* From the fifth rising edge of ``clk`` after ``rst_n`` falls, ``tw_ready``,
+  ``vec_ready``, ``px0_valid`` and ``px1_valid`` are low. The pixel valids
+  stay low for the rest of the reset.
 * Leaves the register port's state alone. The core shows the port a level
   that is high during the reset and for 24 core cycles after it. From the
-  fourth ``reg_clk`` edge after the core's reset begins until the port has
-  seen that level fall, the port holds ``reg_ack`` low and sends no request
-  to the core. An access whose ``reg_ack`` had risen before the reset is not
-  repeated, and if ``reg_req`` is still high, ``reg_ack`` returns once the
-  core is out of reset. Any other access is performed after the reset exactly
-  once, with the outcome and read data of an access made after the reset. It
-  may also have been performed just before the reset, which undoes it.
+  fourth ``reg_clk`` edge after ``rst_n`` falls until the port has seen that
+  level fall, the port holds ``reg_ack`` low and sends no request to the
+  core. An access whose ``reg_ack`` rises before the fourth ``reg_clk`` edge
+  after ``rst_n`` falls was performed before the reset, which undoes a
+  write, and is not repeated. If ``reg_req`` is still high, ``reg_ack``
+  returns once the core is out of reset. Any other access is performed after
+  the reset exactly once, with the outcome and read data of an access made
+  after the reset. It may also have been performed just before the reset,
+  which undoes it.
 * After the reset the core acts on a request only once it has seen the
   request low after the 24-cycle hold. The hold covers a ``reg_clk`` period of
   up to about 6 ns.
@@ -474,5 +478,6 @@ A register-port reset (``reg_rst_n`` low):
   not seen the request, the access has no effect. The master must treat an
   access cut by ``reg_rst_n`` as one that may or may not have happened.
 * The master must hold ``reg_req`` low while ``reg_rst_n`` is low.
+* The 10-cycle bound holds from the first access after ``reg_rst_n`` rises.
 
 Both resets together behave as the two rules at once.

@@ -48,10 +48,10 @@ Decisions the model forced:
 * The core's read-data register is not cleared by the core reset. It is a
   qualified crossing, and a reset in the ``reg_clk`` cycle in which the port
   captures it would change it under the capture.
-* An access that the core performed before its reset but whose acknowledge
-  had not reached the port is performed again after the reset. Its first
-  effect was undone by the reset, so the outcome is that of one access after
-  the reset.
+* An access that the core performed before its reset but whose ``reg_ack``
+  does not rise before the fourth ``reg_clk`` edge after ``rst_n`` falls is
+  performed again after the reset. The reset undoes a write, so the outcome
+  is that of one access after the reset.
 * ``reg_rst_n`` also resets the master's access. A master that kept
   ``reg_req`` high across it would have its access performed twice.
 * After ``reg_rst_n`` the port waits for the acknowledge to be low before a
