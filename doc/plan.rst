@@ -650,18 +650,17 @@ centre, so the worst path from a pin runs:
 
 That local stack costs 6 to 7 mV. M8 at 0.49 um every 1.62 um a net and M9
 at 2.0 um every 6 um a net spread the current to the bumps, which adds 4 to
-5 mV. The bumps alternate VDD and VSS in one 35.54 um array, so the two nets
+5 mV. The bumps alternate VDD and VSS in one square array, so the two nets
 see the same paths. Its columns stand half a pitch off the centre lines of
-the slice columns and of gather: gather spans one bump row, and a column
-on its centre line put one net's bump over its pins and the other net's a
-whole pitch away (2.11% on VDD); half a pitch off, each net has a bump
-17.8 um either side (1.88% and 1.93%, ``runs/top_ir.rst``). The earlier grid had its VSS bumps offset from VDD
-by half a pitch and its nearest VSS strap 4.5 um from gather's pin centres,
-so VSS dropped half again as much as VDD. The M7 straps over the partitions
-stand 6 um apart a net under the M9 straps of their net, and 12 um apart
-over the slices' spine strips, which the return wires need. The channels
-keep 0.288 um M7 straps every 8.64 um a net for the top's own rails. The
-integration notes give the bump array and the measured drop.
+the slice columns and of gather. Gather spans one bump row, and a column on
+its centre line would put one net's bump over its pins and the other net's
+a whole pitch away (2.11% on VDD). Half a pitch off, each net has a bump
+17.8 um either side, and both nets stay within the top's 2.0%
+(``runs/top_ir.rst``). The M7 straps over the partitions stand 6 um apart a
+net under the M9 straps of their net, and 12 um apart over the slices'
+spine strips, which the return wires need. The channels keep 0.288 um M7
+straps every 8.64 um a net for the top's own rails. The integration notes
+give the bump array, its pitch and the measured drop.
 
 Scan
 ----
