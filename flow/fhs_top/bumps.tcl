@@ -1,8 +1,7 @@
 # Supply bumps over the block: one square array, VDD and VSS alternating in
-# both directions, and only bumps whose footprint lies inside the die. Two
-# arrays offset from each other, each starting at its own corner, left VSS
-# 36 um from the south and west edges against VDD's 18. The drop analysis
-# takes each partition's current in at the centre line of its supply pins.
+# both directions, and only bumps whose footprint lies inside the die. The
+# drop analysis takes each partition's current in at the centre line of its
+# supply pins.
 # The pitch is the largest at or under FHS_BUMP_PITCH that divides the
 # distance between the slice columns' centre lines, and gather's centre line
 # lies midway. The columns stand half a pitch off those lines: a column on a
