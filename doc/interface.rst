@@ -229,11 +229,13 @@ its kind.
      - ``tw_addr[20]`` slot, ``tw_addr[19:10]`` ``ty``, ``tw_addr[9:0]``
        ``tx``. ``tw_data[0]`` present, ``tw_data[2:1]`` count code,
        ``tw_data[10:3]`` pointer, ``tw_data[22:11]`` the four width codes
-       (R in 13:11). The slice follows from ``tx`` and the slot. A tag write
-       with present 0 clears the entry.
+       (R in 13:11). ``tw_data[255:23]`` are ignored. The slice follows
+       from ``tx`` and the slot. A tag write with present 0 clears the entry.
 
 Other address bits are ignored. Commands to one slice take effect in the
-order they were accepted. Commands to different slices are independent.
+order they were accepted. Commands to different slices are independent. A
+command accepted 24 or more cycles before a pair's backward vector is seen
+by every beat of that pair.
 
 The store is a cache that the writer fills. To place a tile, the writer
 clears every tag entry that points at any of the sectors it will reuse,
@@ -241,10 +243,10 @@ writes the new sectors, then writes the new tag. A beat therefore never pairs an
 with new sectors.
 
 Under full read load each slice takes a waiting write within 8 cycles, so
-the port accepts at least one write every 8 cycles to any one slice, and one
-every 2 cycles when writes go to the four slices in turn. ``tw_ready`` is
-low while any slice's queue could overflow, so a writer that floods one
-slice slows the others.
+the port accepts at an average of at least one write every 8 cycles to any
+one slice, with single gaps of up to 9 cycles, and one every 2 cycles when
+writes go to the four slices in turn. ``tw_ready`` is low while any slice's
+queue could overflow, so a writer that floods one slice slows the others.
 
 Vectors
 -------
@@ -280,7 +282,10 @@ result.
 
 Each reference block is clamped into the frame: ``x + dx`` to
 ``[0, 8*width - 8]`` and ``y + dy`` to ``[0, 8*height - 8]``. A reference
-that the clamp moved is counted in ``CLAMPS``.
+that the clamp moved is counted in ``CLAMPS``. Each reference is clamped
+with the frame size at its own vector's acceptance. A vector accepted after
+the ``reg_ack`` of a ``FRAME_SIZE`` write uses the new size, and one in
+flight at the write may use either.
 
 Pixel beats
 -----------
@@ -290,10 +295,14 @@ beats, in row order. At 16 lanes a beat holds rows ``2k`` and ``2k+1`` of the
 block, pixel ``i`` in bits ``32i+31:32i`` with ``i = 8*(row - 2k) + column``.
 At 8 lanes a beat holds one row in bits 255:0 and bits 511:256 are 0. Blocks
 leave each port in the order of their backward vectors. The two ports are
-independent, so one can run ahead of the other by the depth of the buffers.
+independent, so one can run ahead of the other by up to ``15 + 64/LANES``
+beats, 19 at 16 lanes and 23 at 8 lanes. These are the 11-entry return
+buffer and the 4-entry pixel queue of the stalled path, and one pair of
+lockstep.
 
 A row whose tile is absent (not present, or other high coordinates) gives
-zero pixels and sets ``STATUS.miss``.
+zero pixels and sets ``STATUS.miss``. ``STATUS.miss`` is set when the slice
+reads the row, before the beat leaves the pixel port.
 
 Rate and latency
 ----------------
@@ -315,7 +324,10 @@ with the current batch's backward vectors.
 
 When both references need one slice in the same cycle, one of them waits.
 A0 gives the slice to the forward reference on every conflict. Each conflict
-adds one to ``CONFLICTS``. The outcome of a conflict changes only timing,
+adds one to ``CONFLICTS``. Both paths of a pair issue their first beat
+requests in the same cycle, each path one request a cycle alternating
+between its two columns, and a pair's requests follow the previous pair's
+as soon as lockstep allows. The outcome of a conflict changes only timing,
 never data.
 
 Beats and tile writes on one tile
@@ -409,10 +421,11 @@ Registers
      - 0
      - references moved by the clamp, wrapping
 
-Other addresses read 0 and ignore writes. Unused bits read 0. A miss in the
-same cycle as the read of ``STATUS`` that clears it sets the bit again.
-Likewise, events in the same cycle as the write that clears ``CONFLICTS`` or
-``CLAMPS`` are counted after the clear.
+Other addresses read 0 and ignore writes. Writes to ``ID`` and ``STATUS``
+are ignored. Unused bits read 0. A miss in the same cycle as the read of
+``STATUS`` that clears it sets the bit again. Likewise, events in the same
+cycle as the write that clears ``CONFLICTS`` or ``CLAMPS`` are counted after
+the clear.
 
 Register port
 -------------
@@ -437,16 +450,20 @@ A core reset (``rst_n`` low):
 * Clears every tag entry afterwards. This takes 256 cycles. ``tw_ready`` and
   ``vec_ready`` are low and ``STATUS.ready`` is 0 until it is done. The
   sector pool keeps its contents, but no tag points at them.
-* Holds ``px0_valid`` and ``px1_valid`` low.
+* From the fifth rising edge of ``clk`` after ``rst_n`` falls, ``tw_ready``,
+  ``vec_ready``, ``px0_valid`` and ``px1_valid`` are low. The pixel valids
+  stay low for the rest of the reset.
 * Leaves the register port's state alone. The core shows the port a level
   that is high during the reset and for 24 core cycles after it. From the
-  fourth ``reg_clk`` edge after the core's reset begins until the port has
-  seen that level fall, the port holds ``reg_ack`` low and sends no request
-  to the core. An access whose ``reg_ack`` had risen before the reset is not
-  repeated, and if ``reg_req`` is still high, ``reg_ack`` returns once the
-  core is out of reset. Any other access is performed after the reset exactly
-  once, with the outcome and read data of an access made after the reset. It
-  may also have been performed just before the reset, which undoes it.
+  fourth ``reg_clk`` edge after ``rst_n`` falls until the port has seen that
+  level fall, the port holds ``reg_ack`` low and sends no request to the
+  core. An access whose ``reg_ack`` rises before the fourth ``reg_clk`` edge
+  after ``rst_n`` falls was performed before the reset, which undoes a
+  write, and is not repeated. If ``reg_req`` is still high, ``reg_ack``
+  returns once the core is out of reset. Any other access is performed after
+  the reset exactly once, with the outcome and read data of an access made
+  after the reset. It may also have been performed just before the reset,
+  which undoes it.
 * After the reset the core acts on a request only once it has seen the
   request low after the 24-cycle hold. The hold covers a ``reg_clk`` period of
   up to about 6 ns.
@@ -463,5 +480,6 @@ A register-port reset (``reg_rst_n`` low):
   not seen the request, the access has no effect. The master must treat an
   access cut by ``reg_rst_n`` as one that may or may not have happened.
 * The master must hold ``reg_req`` low while ``reg_rst_n`` is low.
+* The 10-cycle bound holds from the first access after ``reg_rst_n`` rises.
 
 Both resets together behave as the two rules at once.
