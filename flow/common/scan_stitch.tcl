@@ -40,8 +40,36 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   set first [expr { $chain * $count / $chains }]
   set last [expr { ($chain + 1) * $count / $chains - 1 }]
   set members [lrange $flops $first $last]
-  set members [concat [lsearch -all -inline -index 0 $members H] [lsearch -all -inline -index 0 $members L]]
-  set members [lmap member $members { lindex $member 1 }]
+  set rising [lmap member [lsearch -all -inline -index 0 $members H] { lindex $member 1 }]
+  set falling [lmap member [lsearch -all -inline -index 0 $members L] { lindex $member 1 }]
+
+  # The chain starts at its rising-edge flop nearest its scan input pin and
+  # runs round its stretch of the serpentine from there, so that the scan
+  # input's path inside the level is short: from the stretch's own first
+  # flop, slice 0's chain 0 began 102 um from its pin, and the level above
+  # met that input's budget with nothing to spare.
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  if { $input == "NULL" } {
+    utl::error FLW 943 "no port scan_in\[$chain\]"
+  }
+  lassign [$input getFirstPinLocation] placed pin_x pin_y
+  if { !$placed } {
+    utl::error FLW 944 "port scan_in\[$chain\] has no place yet"
+  }
+  set nearest 0
+  set best -1
+  set index 0
+  foreach inst $rising {
+    lassign [$inst getLocation] x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $best < 0 || $distance < $best } {
+      set best $distance
+      set nearest $index
+    }
+    incr index
+  }
+  set rising [concat [lrange $rising $nearest end] [lrange $rising 0 [expr { $nearest - 1 }]]]
+  set members [concat $rising $falling]
 
   # The first stage of a synchronizer must not feed a scan output.
   set tail [lindex $members end]
@@ -50,7 +78,6 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   }
 
   # SCAN INPUT
-  set input [$block findBTerm "scan_in\[$chain\]"]
   set net [$input getNet]
   if { $net == "NULL" } {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
