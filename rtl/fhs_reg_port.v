@@ -78,15 +78,22 @@ module fhs_reg_port (
 
   // ADDRESS AND DATA
 
-  // The access's fields are sampled with reg_req, so that they come from a
-  // cycle in which the request was high. A master in reset may drop reg_req
-  // and change them in the same cycle.
+  // The fields are sampled with reg_req, because a master in reset may drop
+  // reg_req and change them in the same cycle. They are also sampled at the
+  // edge that releases done, because a core reset lowers reg_ack while done
+  // is still set, and the master may raise its next access by that edge.
+  // Start at an edge therefore always copies fields sampled at the edge
+  // before with reg_req high. Start needs request_sample set, and pending and
+  // done clear, after that edge. Pending was then clear before it, since
+  // finish would have set done, and done was clear or released. A reset of
+  // this domain clears request_sample, and a core reset leaves pending and
+  // done as they are, so neither reset breaks this.
   reg        sample_we;
   reg [3:0]  sample_addr;
   reg [31:0] sample_wdata;
 
   always @(posedge reg_clk) begin
-    if (reg_req & ~pending & ~done) begin
+    if (reg_req & ~pending & (~done | release_ack)) begin
       sample_we <= reg_we;
       sample_addr <= reg_addr;
       sample_wdata <= reg_wdata;
