@@ -3,18 +3,19 @@ const
   ARM_IN_HOLD : false;   -- core arms on a low request seen in its hold
   RDATA_RESET : false;   -- core reset clears the read-data register
   WAIT_ACK_LOW : true;   -- port raises no request while it sees ack high
+  SAMPLE_AT_RELEASE : true;  -- fields also sampled at the edge that releases done
   ACK_HIDE_TICKS : 4;    -- reg_clk edges after the in-reset level rises
   WAIT_LIMIT : 9;        -- reg_clk edges an access may wait with no reset
+  CLK_EDGES : 6;         -- clk edges between two reg_clk edges, or one more
 
 type
   access_t : 0..2;                   -- access number modulo 3
   data_t : 0..3;                     -- access number, or 3 after a reset
   hold_t : 0..HOLD_CYCLES;
-  phase_t : 0..7;
+  phase_t : 0..CLK_EDGES + 1;
   age_t : 0..ACK_HIDE_TICKS;
   wait_t : 0..WAIT_LIMIT;
-  port_state_t : enum { PORT_IDLE, PORT_REQUEST, PORT_PENDING, PORT_ACK };
-  master_state_t : enum { MASTER_IDLE, MASTER_REQUEST, MASTER_DONE };
+  master_state_t : enum { MASTER_IDLE, MASTER_REQUEST, MASTER_HOLD, MASTER_DONE };
 
 var
   -- clocks
@@ -27,9 +28,12 @@ var
 
   -- register-port domain
   register_reset : boolean;          -- synchronized reg_rst_n, asserted
-  port : port_state_t;
+  request_sample : boolean;          -- reg_req at the last edge
+  pending : boolean;                 -- access taken, not yet acknowledged
+  done : boolean;                    -- acknowledged, reg_req still seen high
   request : boolean;                 -- request to the core
   reg_ack : boolean;
+  sample_address : access_t;         -- master's fields, sampled with reg_req
   address : access_t;                -- held for the core, qualified
   reg_rdata : data_t;
   ack_stage1 : boolean;
@@ -71,9 +75,12 @@ begin
   master_access := 0;
   reg_req := false;
   register_reset := false;
-  port := PORT_IDLE;
+  request_sample := false;
+  pending := false;
+  done := false;
   request := false;
   reg_ack := false;
+  sample_address := 0;
   address := 0;
   undefine reg_rdata;
   ack_stage1 := false;
@@ -110,7 +117,7 @@ end;
 -- one to two receiving cycles and may lose a shorter pulse.
 ruleset settle : boolean; reset_next : boolean do
 rule "clk edge"
-  core_phase < 7
+  core_phase < CLK_EDGES + 1
 ==>
 var
   next_stage1 : boolean;
@@ -207,16 +214,34 @@ end;
 endruleset;
 
 -- REGISTER CLOCK EDGE
+-- The port follows the RTL register by register. The master acts between two
+-- edges on what the port shows after the first, so it can raise its next
+-- access at the first edge after it sees reg_ack low. It may keep reg_req
+-- high one edge after reg_ack, and for as long as a core reset hides reg_ack.
+procedure begin_access();
+begin
+  master_access := (master_access + 1) % 3;
+  master := MASTER_REQUEST;
+  reg_req := true;
+  performed := 0;
+  performed_since_reset := 0;
+  core_reset_cut := false;
+  waited := 0;
+end;
+
 ruleset ack_settle : boolean; in_reset_settle : boolean; start : boolean; reset_next : boolean do
 rule "reg_clk edge"
-  core_phase >= 6
+  core_phase >= CLK_EDGES
 ==>
 var
   next_ack1 : boolean;
   next_in_reset1 : boolean;
-  next_port : port_state_t;
+  port_start : boolean;
+  finish : boolean;
+  release_ack : boolean;
+  next_pending : boolean;
+  next_done : boolean;
   next_request : boolean;
-  next_reg_ack : boolean;
   next_address : access_t;
 begin
   -- acknowledge and in-reset synchronizers
@@ -231,56 +256,52 @@ begin
     next_in_reset1 := in_reset;
   endif;
 
-  next_port := port;
   next_request := request;
-  next_reg_ack := reg_ack;
   next_address := address;
 
+  port_start := !pending & !done & request_sample & !in_reset_stage2 & (!ack_stage2 | !WAIT_ACK_LOW);
+  finish := pending & request & ack_stage2 & !in_reset_stage2;
+  release_ack := done & !request_sample;
+  next_pending := port_start | (pending & !finish);
+  next_done := finish | (done & !release_ack);
+
+  -- fields, with no reset
+  if port_start then
+    next_address := sample_address;
+  endif;
+  if reg_req & !pending & (!done | (release_ack & SAMPLE_AT_RELEASE)) then
+    sample_address := master_access;
+  endif;
+
   if register_reset then
-    next_port := PORT_IDLE;
+    request_sample := false;
+    pending := false;
+    done := false;
     next_request := false;
-    next_reg_ack := false;
+    reg_ack := false;
     recovering := true;
     undefine reg_rdata;
   else
-    switch port
-    case PORT_IDLE:
-      assert recovering | !(ack_stage1 & !ack_stage2) "acknowledge rose while the port was idle";
-      if reg_req & (!ack_stage2 | !WAIT_ACK_LOW) & !in_reset_stage2 then
-        recovering := false;
-        abandoned := false;
-        undefine abandoned_access;
-        next_address := master_access;
-        next_request := true;
-        next_port := PORT_REQUEST;
-      endif;
-    case PORT_REQUEST:
-      if ack_stage2 then
-        assert !read_data_fresh "port sampled read data while it changed";
-        reg_rdata := read_data;
-        next_request := false;
-        next_reg_ack := !in_reset_stage2;
-        next_port := PORT_ACK;
-      elsif in_reset_stage2 then
-        next_request := false;
-        next_port := PORT_PENDING;
-      endif;
-    case PORT_PENDING:
-      assert !ack_stage2 "acknowledge while the access waits out a core reset";
-      if !in_reset_stage2 then
-        next_request := true;
-        next_port := PORT_REQUEST;
-      endif;
-    case PORT_ACK:
-      assert !(ack_stage1 & !ack_stage2) "acknowledge rose again after the access";
-      if !reg_req then
-        next_reg_ack := false;
-        next_port := PORT_IDLE;
-        undefine reg_rdata;
-      else
-        next_reg_ack := !in_reset_stage2;
-      endif;
-    endswitch;
+    assert recovering | pending | done | !(ack_stage1 & !ack_stage2) "acknowledge rose while the port was idle";
+    assert !(pending & !request & !in_reset_stage2 & ack_stage2) "acknowledge while the access waits out a core reset";
+    assert !(done & ack_stage1 & !ack_stage2) "acknowledge rose again after the access";
+    if port_start then
+      recovering := false;
+      abandoned := false;
+      undefine abandoned_access;
+    endif;
+    if finish then
+      assert !read_data_fresh "port sampled read data while it changed";
+      reg_rdata := read_data;
+    endif;
+    if release_ack then
+      undefine reg_rdata;
+    endif;
+    request_sample := reg_req;
+    pending := next_pending;
+    done := next_done;
+    next_request := next_pending & !in_reset_stage2;
+    reg_ack := next_done & !in_reset_stage2;
   endif;
 
   -- MASTER
@@ -299,26 +320,33 @@ begin
     switch master
     case MASTER_IDLE:
       if start then
-        master_access := (master_access + 1) % 3;
-        master := MASTER_REQUEST;
-        reg_req := true;
-        performed := 0;
-        performed_since_reset := 0;
-        core_reset_cut := false;
-        waited := 0;
+        begin_access();
       endif;
     case MASTER_REQUEST:
       if reg_ack then
         assert reg_rdata = master_access "read data belongs to another access";
         assert performed >= 1 "acknowledge for an access that never took effect";
         assert core_reset_cut | performed = 1 "access took effect twice";
+        if start then
+          master := MASTER_DONE;
+          reg_req := false;
+        else
+          master := MASTER_HOLD;
+        endif;
+      endif;
+    case MASTER_HOLD:
+      if reg_ack | start then
         master := MASTER_DONE;
         reg_req := false;
       endif;
     case MASTER_DONE:
       if !reg_ack then
-        master := MASTER_IDLE;
-        undefine waited;
+        if start then
+          begin_access();
+        else
+          master := MASTER_IDLE;
+          undefine waited;
+        endif;
       endif;
     endswitch;
   endif;
@@ -348,9 +376,7 @@ begin
   ack_stage1 := next_ack1;
   in_reset_stage2 := in_reset_stage1;
   in_reset_stage1 := next_in_reset1;
-  port := next_port;
   request := next_request;
-  reg_ack := next_reg_ack;
   address := next_address;
   register_reset := reset_next;
   core_phase := 0;
