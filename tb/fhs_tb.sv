@@ -640,8 +640,10 @@ module fhs_tb #(
 
   // REGISTER MONITOR
   // Sampled 1 ns after each reg_clk edge, when reg_ack has settled and reg_req is what the port sampled
+  // An acknowledge less than 1 ns ahead of rst_n falling is seen after the
+  // register model was reset, so it counts with those after the fall.
   function automatic bit ack_pre_reset(real t);
-    return core_fall_time > access_req_time && t >= core_fall_time && t < core_fall_time + ACK_GRACE_NS;
+    return core_fall_time > access_req_time && t < core_fall_time + ACK_GRACE_NS;
   endfunction
 
   function automatic bit ack_forbidden(real t);
@@ -805,7 +807,8 @@ module fhs_tb #(
     care = 32'hffffffff;
     if ($isunknown(rdata))
       fail($sformatf("reg_rdata of address %0d has unknown bits: %h", addr, rdata));
-    if (access_discarded && addr != A_ID)
+    // the register model was reset after this read's data was taken
+    if ((access_discarded || core_fall_time > access_ack_time) && addr != A_ID)
       return;
     case (addr)
       A_ID: want = 32'h46480000 + lanes;
@@ -2065,6 +2068,12 @@ module fhs_tb #(
       core_reset(3);
       wait_ports_open();
     end
+    // an access raised in the hold after one whose acknowledge crossed the reset
+    hold_access_sweep(5.0);
+    hold_access_sweep(6.0);
+    hold_access_sweep(5.3);
+    reg_period_ns = 5.0;
+    wait_ports_open();
     // everything works after the resets
     set_frame(16, 8);
     stim.restart_pool();
@@ -2075,6 +2084,92 @@ module fhs_tb #(
     stim.link_batches(BURSTS);
     drain();
     check_status_and_clamps();
+    finish_pass();
+  endtask
+
+  // ACCESS IN THE CORE'S HOLD
+  // Access A meets a core reset at each core cycle of a window around its
+  // acknowledge. The master keeps reg_req high for 0 to 2 reg_clk cycles after
+  // it sees reg_ack, then lowers it and raises B as soon as it sees reg_ack
+  // low. Where the core reset has lowered reg_ack while the port still holds A
+  // as acknowledged, B is raised during the core's hold. It must be performed
+  // once, as itself, and A must not be repeated. At 5 to 6 ns the master must
+  // hold its request into the reset for that, since the in-reset level lasts
+  // more than three reg_clk cycles.
+  localparam bit [31:0] HOLD_FRAME = {6'b0, 10'd229, 6'b0, 10'd329};
+
+  task automatic access_after_crossing_ack(bit read, int reset_delay, int request_held, bit [3:0] read_addr);
+    logic [31:0] rdata;
+    bit [31:0] frame;
+    frame = HOLD_FRAME + reset_delay;
+    fork
+      begin
+        @(posedge clk);
+        wait_cycles(reset_delay);
+        core_reset(3);
+      end
+      begin
+        if (read)
+          reg_start_now(1'b0, A_FRAME, 32'h0);
+        else
+          reg_start_now(1'b1, A_CONTROL, 32'h1);
+        reg_wait_ack(rdata);
+        repeat (request_held) @(negedge reg_clk);
+        reg_req = 1'b0;
+        note($sformatf("reset %0d cycles after A, A acknowledged %0.1f ns after rst_n fell, request held %0d cycles",
+                       reset_delay, access_ack_time - core_fall_time, request_held));
+        if (read)
+          check_read(A_FRAME, rdata);
+        // reg_ack may already be low, and the port must see reg_req low
+        @(negedge reg_clk);
+        reg_wait_ack_low();
+        if (read)
+          reg_start_now(1'b0, read_addr, 32'h0);
+        else
+          reg_start_now(1'b1, A_FRAME, frame);
+        reg_wait_ack(rdata);
+        reg_req = 1'b0;
+        if (read)
+          check_read(read_addr, rdata);
+        if (access_rises != 1)
+          fail($sformatf("the access raised after a core reset at delay %0d gave %0d acknowledges", reset_delay, access_rises));
+        reg_wait_ack_low();
+      end
+    join
+    // A not repeated, B performed as itself
+    reg_check(A_CONTROL);
+    reg_check(A_FRAME);
+  endtask
+
+  task automatic hold_access_sweep(real reg_period);
+    logic [31:0] rdata;
+    bit [3:0] read_addr [3] = '{A_CONTROL, A_STATUS, A_CLAMPS};
+    reg_period_ns = reg_period;
+    repeat (4) @(negedge reg_clk);
+    note($sformatf("accesses in the core's hold at a reg_clk period of %0.2f ns", reg_period));
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int held = 0; held < 3; held++) begin
+        for (int delay = 16; delay < 48; delay += (held == 0) ? 1 : 3) begin
+          reg_write(A_CONTROL, 32'h0);
+          if (variant == 1)
+            reg_write(A_FRAME, HOLD_FRAME);
+          @(negedge reg_clk);
+          access_after_crossing_ack(variant == 1, delay, held, read_addr[delay % 3]);
+        end
+      end
+    end
+  endtask
+
+  task automatic run_hold_access();
+    real reg_period;
+    start_up();
+    if ($value$plusargs("reg_period_ns=%f", reg_period)) begin
+      hold_access_sweep(reg_period);
+    end else begin
+      hold_access_sweep(5.0);
+      hold_access_sweep(6.0);
+      hold_access_sweep(5.3);
+    end
     finish_pass();
   endtask
 
@@ -2232,6 +2327,7 @@ module fhs_tb #(
       "advance": run_advance();
       "formats": run_formats();
       "widths": run_widths();
+      "hold_access": run_hold_access();
       "race": run_race();
       "core_reset": run_core_reset();
       "reg_reset": run_reg_reset();
