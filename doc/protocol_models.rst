@@ -13,13 +13,18 @@ Register port
 
 ``model/register_port.m`` holds the master, the ``reg_clk`` side of the port,
 the core side and the three synchronized crossings (request, acknowledge,
-core-in-reset level). Time is two interleaved clocks with six or seven
-``clk`` edges between two ``reg_clk`` edges. A synchronizer's first stage may
-settle either way when its input changed within the last source period, so
-each crossing has a latency of one to two receiving cycles and can lose a
-short pulse. Either reset can start at any edge of its own clock and last any
-number of cycles from one, and a core reset can come again during its own
-hold.
+core-in-reset level). The port has the RTL's registers: the sampled request,
+the pending and acknowledged flags, the sampled fields of the access and the
+fields held for the core. The master acts between two edges on what the port
+shows after the first. It may keep ``reg_req`` high for one edge after
+``reg_ack`` and for as long as a core reset hides ``reg_ack``, and it may
+raise its next access as soon as it sees ``reg_ack`` low. Time is two
+interleaved clocks with six or seven ``clk`` edges between two ``reg_clk``
+edges. A synchronizer's first stage may settle either way when its input
+changed within the last source period, so each crossing has a latency of one
+to two receiving cycles and can lose a short pulse. Either reset can start at
+any edge of its own clock and last any number of cycles from one, and a core
+reset can come again during its own hold.
 
 Checks:
 
@@ -52,6 +57,13 @@ Decisions the model forced:
   had not reached the port is performed again after the reset. Its first
   effect was undone by the reset, so the outcome is that of one access after
   the reset.
+* The port samples the access's fields at every edge at which ``reg_req`` is
+  high and the port is idle, and also at the edge that releases an
+  acknowledged access. A core reset lowers ``reg_ack`` while the port still
+  holds the access as acknowledged, so the master can raise its next access
+  by that edge. Sampled only with the port idle, the port then sends the
+  previous access's fields to the core, which repeats that access and never
+  performs the new one.
 * ``reg_rst_n`` also resets the master's access. A master that kept
   ``reg_req`` high across it would have its access performed twice.
 * After ``reg_rst_n`` the port waits for the acknowledge to be low before a
@@ -70,8 +82,8 @@ Results:
      - time (4 threads)
      - result
    * - register port
-     - 870,092
-     - 3 s
+     - 1,052,350
+     - 7 s
      - pass
 
 .. list-table::
@@ -90,6 +102,8 @@ Results:
      - ``reg_ack`` low while the core is in reset
    * - access bound of 8 edges
      - access not finished in time
+   * - fields sampled only while the port is idle
+     - core performed an access that is not outstanding
 
 Left out: the register file's contents (an access is its number modulo 3,
 which the read data carries), the ``reg_we`` distinction (a read and a write
