@@ -59,7 +59,10 @@ module fhs_reg_port (
 
   // While the core shows reset, both the request to the core and reg_ack are
   // held low. A pending access is requested again after it, and an
-  // acknowledged one raises reg_ack again.
+  // acknowledged one raises reg_ack again if reg_req is still high: reg_ack
+  // follows the master's reg_req at the edge itself, not its sample, so a
+  // master that lowers reg_req just before the port sees the core out of
+  // reset gets no acknowledge it could take for its next access.
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       request_sample <= 1'b0;
@@ -72,7 +75,7 @@ module fhs_reg_port (
       pending <= pending_next;
       done <= done_next;
       core_request <= pending_next & ~core_reset_seen;
-      reg_ack <= done_next & ~core_reset_seen;
+      reg_ack <= done_next & ~core_reset_seen & reg_req;
     end
   end
 
