@@ -59,7 +59,10 @@ module fhs_reg_port (
 
   // While the core shows reset, both the request to the core and reg_ack are
   // held low. A pending access is requested again after it, and an
-  // acknowledged one raises reg_ack again.
+  // acknowledged one raises reg_ack again if reg_req is still high: reg_ack
+  // follows the master's reg_req at the edge itself, not its sample, so a
+  // master that lowers reg_req just before the port sees the core out of
+  // reset gets no acknowledge it could take for its next access.
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       request_sample <= 1'b0;
@@ -72,21 +75,28 @@ module fhs_reg_port (
       pending <= pending_next;
       done <= done_next;
       core_request <= pending_next & ~core_reset_seen;
-      reg_ack <= done_next & ~core_reset_seen;
+      reg_ack <= done_next & ~core_reset_seen & reg_req;
     end
   end
 
   // ADDRESS AND DATA
 
-  // The access's fields are sampled with reg_req, so that they come from a
-  // cycle in which the request was high. A master in reset may drop reg_req
-  // and change them in the same cycle.
+  // The fields are sampled with reg_req, because a master in reset may drop
+  // reg_req and change them in the same cycle. They are also sampled at the
+  // edge that releases done, because a core reset lowers reg_ack while done
+  // is still set, and the master may raise its next access by that edge.
+  // Start at an edge therefore always copies fields sampled at the edge
+  // before with reg_req high. Start needs request_sample set, and pending and
+  // done clear, after that edge. Pending was then clear before it, since
+  // finish would have set done, and done was clear or released. A reset of
+  // this domain clears request_sample, and a core reset leaves pending and
+  // done as they are, so neither reset breaks this.
   reg        sample_we;
   reg [3:0]  sample_addr;
   reg [31:0] sample_wdata;
 
   always @(posedge reg_clk) begin
-    if (reg_req & ~pending & ~done) begin
+    if (reg_req & ~pending & (~done | release_ack)) begin
       sample_we <= reg_we;
       sample_addr <= reg_addr;
       sample_wdata <= reg_wdata;
