@@ -124,6 +124,11 @@ OCV, with 22 ps setup and 8 ps hold uncertainty. Each input is driven by a
 BUFx2 cell and each output loads 5 fF. The chip must deliver inputs and take
 outputs within the rest of the period.
 
+The budgets count from the mean arrival of each clock at the block's
+registers, not from its clock port. The hand-off SDC gives that reference as
+the register clock pin whose latency lies nearest the mean at every corner
+(``-reference_pin``), with the mean latency at each corner in a comment.
+
 .. list-table::
    :header-rows: 1
 
