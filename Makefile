@@ -299,10 +299,40 @@ signoff:
 # HAND-OFF
 # The views of every level of one revision, A0 or A1, in build/handoff/REV,
 # with the sign-off configurations. A1 takes the slice unchanged from A0.
+# The layouts are read from HANDOFF_BUILD, which is build/ unless named.
 REV ?= A0
 HANDOFF := build/handoff/$(REV)
+HANDOFF_BUILD ?= build
+HANDOFF_LEVELS := fhs_slice fhs_gather fhs_top
 handoff_a1 = $(and $(filter A1,$(REV)),$(filter-out fhs_slice,$(1)))
-handoff_dir = build/$(if $(call handoff_a1,$(1)),a1/)$(1)
+handoff_dir = $(HANDOFF_BUILD)/$(if $(call handoff_a1,$(1)),a1/)$(1)
+
+# HAND-OFF SDC
+# Each level's SDC of each mode, with its clock references resolved on the
+# level's final layout, so that it loads with the block's netlist alone.
+# Each is then read in a timer beside the flow's SDC, on the same netlist and
+# parasitics, and every port's slack must agree.
+HANDOFF_MODES := func shift
+HANDOFF_SDC := build/handoff_sdc/$(REV)
+HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/$(level).$(mode).sdc))
+handoff_views_fhs_top = $(call handoff_dir,fhs_slice)/fhs_slice $(call handoff_dir,fhs_gather)/fhs_gather
+handoff_view_options = $(foreach view,$(handoff_views_$(1)),--partition $(view))
+handoff_layout = $(wildcard $(addprefix $(call handoff_dir,$(1))/,final.def final.v results/6_final.spef))
+
+# $(call handoff_sdc_rule,LEVEL,MODE)
+define handoff_sdc_rule
+$(HANDOFF_SDC)/$(1).$(2).sdc: constraints/$(1).$(2).sdc $(wildcard constraints/fhs_common.sdc constraints/$(1).async.sdc) \
+		$(call handoff_layout,$(1)) scripts/handoff_sdc.tcl scripts/handoff_sdc_check.tcl
+	@mkdir -p $(HANDOFF_SDC)
+	@echo "hand-off SDC of $(1) in $(2) mode, log in $(HANDOFF_SDC)/$(1).$(2).log"
+	@scripts/handoff_sdc.tcl --level $(1) --sdc constraints/$(1).$(2).sdc --layout $(call handoff_dir,$(1)) \
+		$(call handoff_view_options,$(1)) --out $$@ > $(HANDOFF_SDC)/$(1).$(2).log 2>&1 \
+		|| { grep -h "FAIL\|ERROR" $(HANDOFF_SDC)/$(1).$(2).log; rm -f $$@; exit 1; }
+	@scripts/handoff_sdc_check.tcl --level $(1) --netlist $(call handoff_dir,$(1))/final.v --def $(call handoff_dir,$(1))/final.def \
+		--spef $(call handoff_dir,$(1))/results/6_final.spef --sdc $$@ --flow-sdc constraints/$(1).$(2).sdc \
+		$(call handoff_view_options,$(1)) --out $(HANDOFF_SDC)/check/$(1).$(2) || { rm -f $$@; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
 
 define handoff_level
 	mkdir -p $(HANDOFF)/$(1)
@@ -310,15 +340,40 @@ define handoff_level
 	cp $(call handoff_dir,$(1))/final.v $(HANDOFF)/$(1)/$(1).v
 	cp $(call handoff_dir,$(1))/results/6_final.spef $(HANDOFF)/$(1)/$(1).spef
 	cp $(call handoff_dir,$(1))/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(call handoff_dir,$(1))/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
-	cp constraints/$(1).*.sdc constraints/fhs_common.sdc $(HANDOFF)/$(1)/
+	cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/$(1).$(mode).sdc) $(HANDOFF)/$(1)/
 	cp signoff/$(1)$(if $(call handoff_a1,$(1)),_a1).toml signoff/$(1).limits.toml $(HANDOFF)/signoff/
 
 endef
 
-.PHONY: handoff
-handoff:
+.PHONY: handoff handoff-sdc handoff-sdc-cases
+handoff-sdc: $(HANDOFF_SDCS)
+
+handoff: $(HANDOFF_SDCS)
 	@test "$(REV)" = A0 -o "$(REV)" = A1 || { echo "REV is A0 or A1"; exit 1; }
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/signoff
-	$(foreach level,fhs_slice fhs_gather fhs_top,$(call handoff_level,$(level)))
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level)))
 	find $(HANDOFF) -type f | sort
+
+# BAD INPUTS
+# The generator must fail on a level without a layout and on a clock
+# reference that the layout can't resolve, and leave no file behind; the
+# check must fail on a hand-off SDC with one budget 10 ps over the flow's.
+HANDOFF_CASES := tests/cases/handoff_sdc
+HANDOFF_CASES_OUT := $(HANDOFF_SDC)/cases
+
+handoff-sdc-cases: $(HANDOFF_SDC)/fhs_slice.func.sdc
+	@mkdir -p $(HANDOFF_CASES_OUT)
+	$(call xcheck_must_fail,hand-off SDC of a level without a layout,\
+		scripts/handoff_sdc.tcl --level fhs_slice --sdc constraints/fhs_slice.func.sdc \
+			--layout $(HANDOFF_CASES)/missing --out $(HANDOFF_CASES_OUT)/missing.sdc)
+	$(call xcheck_must_fail,hand-off SDC with a clock that reaches no register,\
+		scripts/handoff_sdc.tcl --level fhs_slice --sdc $(HANDOFF_CASES)/fhs_slice.func.sdc \
+			--layout $(call handoff_dir,fhs_slice) --out $(HANDOFF_CASES_OUT)/unresolved.sdc)
+	@test ! -e $(HANDOFF_CASES_OUT)/missing.sdc -a ! -e $(HANDOFF_CASES_OUT)/unresolved.sdc \
+		|| { echo "a failed generator left a hand-off SDC"; exit 1; }
+	sed '0,/-max 300 /s//-max 310 /' $(HANDOFF_SDC)/fhs_slice.func.sdc > $(HANDOFF_CASES_OUT)/budget.sdc
+	$(call xcheck_must_fail,hand-off SDC with one budget 10 ps over the flow's,\
+		scripts/handoff_sdc_check.tcl --level fhs_slice --netlist $(call handoff_dir,fhs_slice)/final.v --def $(call handoff_dir,fhs_slice)/final.def \
+			--spef $(call handoff_dir,fhs_slice)/results/6_final.spef --sdc $(HANDOFF_CASES_OUT)/budget.sdc \
+			--flow-sdc constraints/fhs_slice.func.sdc --out $(HANDOFF_CASES_OUT)/budget)
