@@ -120,14 +120,13 @@ set constraint_dir [file dirname $sdc]
 set query_text [dict create]
 set entries {}
 set references {}
-set helpers {}
 set failure ""
 set last_step ""
 
 # openroad reports every step twice, so a step that repeats the last one
 # exactly is left out.
 proc step {command code result op} {
-  global constraint_dir plumbing queries helper_calls constraints query_text entries references helpers failure last_step
+  global constraint_dir plumbing queries helper_calls constraints query_text entries references failure last_step
   if {[info level] != 1 || $code != 0 || [file dirname [file normalize [info script]]] ne $constraint_dir} {
     return
   }
@@ -144,12 +143,7 @@ proc step {command code result op} {
   }
   set last_step [list $command $result $file $line]
   set name [lindex $command 0]
-  if {$name eq "source"} {
-    set sourced [file normalize [lindex $command end]]
-    if {[file dirname $sourced] ne $constraint_dir} {
-      lappend helpers $sourced
-    }
-  } elseif {$name in $queries} {
+  if {$name in $queries} {
     if {$result ne ""} {
       dict set query_text $result $command
     }
