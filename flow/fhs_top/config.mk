@@ -151,6 +151,10 @@ export FHS_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(FHS_TOP_DIR)/fastroute.tcl
+# The first global route may end with a few gcell edges short of tracks:
+# the hold repair at global route (global_route_hold.tcl) reroutes after it,
+# and its report ends the stage if any overflow is left then.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(FHS_TOP_DIR)/partition_metal.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FHS_TOP_DIR)/global_route_hold.tcl
 # The repair after global routing buffered nets that met their limits
