@@ -2089,13 +2089,17 @@ module fhs_tb #(
 
   // ACCESS IN THE CORE'S HOLD
   // Access A meets a core reset at each core cycle of a window around its
-  // acknowledge. The master keeps reg_req high for 0 to 2 reg_clk cycles after
+  // acknowledge. The master keeps reg_req high for 0 to 9 reg_clk cycles after
   // it sees reg_ack, then lowers it and raises B as soon as it sees reg_ack
   // low. Where the core reset has lowered reg_ack while the port still holds A
   // as acknowledged, B is raised during the core's hold. It must be performed
   // once, as itself, and A must not be repeated. At 5 to 6 ns the master must
   // hold its request into the reset for that, since the in-reset level lasts
-  // more than three reg_clk cycles.
+  // more than three reg_clk cycles. Holds of 3 to 9 cycles reach past the end
+  // of that level, so some lower reg_req just before the port sees the core
+  // out of reset, where reg_ack must stay low. They run for the write only
+  // and at every fourth delay, to keep the run short, since reg_ack does not
+  // depend on the kind of access.
   localparam bit [31:0] HOLD_FRAME = {6'b0, 10'd229, 6'b0, 10'd329};
 
   task automatic access_after_crossing_ack(bit read, int reset_delay, int request_held, bit [3:0] read_addr);
@@ -2148,8 +2152,8 @@ module fhs_tb #(
     repeat (4) @(negedge reg_clk);
     note($sformatf("accesses in the core's hold at a reg_clk period of %0.2f ns", reg_period));
     for (int variant = 0; variant < 2; variant++) begin
-      for (int held = 0; held < 3; held++) begin
-        for (int delay = 16; delay < 48; delay += (held == 0) ? 1 : 3) begin
+      for (int held = 0; held < ((variant == 0) ? 10 : 3); held++) begin
+        for (int delay = 16; delay < 48; delay += (held == 0) ? 1 : (held < 3) ? 3 : 4) begin
           reg_write(A_CONTROL, 32'h0);
           if (variant == 1)
             reg_write(A_FRAME, HOLD_FRAME);
