@@ -4,8 +4,9 @@ const
   RDATA_RESET : false;   -- core reset clears the read-data register
   WAIT_ACK_LOW : true;   -- port raises no request while it sees ack high
   SAMPLE_AT_RELEASE : true;  -- fields also sampled at the edge that releases done
+  ACK_NEEDS_REQUEST : true;  -- reg_ack needs reg_req high at the edge
   ACK_HIDE_TICKS : 4;    -- reg_clk edges after the in-reset level rises
-  WAIT_LIMIT : 9;        -- reg_clk edges an access may wait with no reset
+  WAIT_LIMIT : 8;        -- reg_clk edges an access may wait with no reset
   CLK_EDGES : 6;         -- clk edges between two reg_clk edges, or one more
 
 type
@@ -243,6 +244,7 @@ var
   next_done : boolean;
   next_request : boolean;
   next_address : access_t;
+  next_reg_ack : boolean;
 begin
   -- acknowledge and in-reset synchronizers
   if ack_fresh then
@@ -301,7 +303,9 @@ begin
     pending := next_pending;
     done := next_done;
     next_request := next_pending & !in_reset_stage2;
-    reg_ack := next_done & !in_reset_stage2;
+    next_reg_ack := next_done & !in_reset_stage2 & (reg_req | !ACK_NEEDS_REQUEST);
+    assert reg_ack | !next_reg_ack | reg_req "reg_ack rose without a request";
+    reg_ack := next_reg_ack;
   endif;
 
   -- MASTER
