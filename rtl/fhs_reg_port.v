@@ -83,8 +83,8 @@ module fhs_reg_port (
 
   // The fields are sampled with reg_req, because a master in reset may drop
   // reg_req and change them in the same cycle. They are also sampled at the
-  // edge that releases done, because a core reset lowers reg_ack while done
-  // is still set, and the master may raise its next access by that edge.
+  // edge that releases done, because reg_ack falls one edge before it (or
+  // sooner in a core reset), and the master may raise its next access by it.
   // Start at an edge therefore always copies fields sampled at the edge
   // before with reg_req high. Start needs request_sample set, and pending and
   // done clear, after that edge. Pending was then clear before it, since
