@@ -42,7 +42,7 @@ model: model-tools
 	$(call model_run,register_port_ack_3,register_port,-e 's/ACK_HIDE_TICKS : 4;/ACK_HIDE_TICKS : 3;/',reg_ack low while the core is in reset)
 	$(call model_run,register_port_wait_7,register_port,-e 's/WAIT_LIMIT : 8;/WAIT_LIMIT : 7;/',access not finished in time)
 	$(call model_run,register_port_late_sample,register_port,-e 's/SAMPLE_AT_RELEASE : true;/SAMPLE_AT_RELEASE : false;/',core performed an access that is not outstanding|read data belongs to another access)
-	$(call model_run,register_port_ack_from_sample,register_port,-e 's/ACK_NEEDS_REQUEST : true;/ACK_NEEDS_REQUEST : false;/',reg_ack rose without a request)
+	$(call model_run,register_port_ack_from_sample,register_port,-e 's/ACK_NEEDS_REQUEST : true;/ACK_NEEDS_REQUEST : false;/' -e 's/WAIT_LIMIT : 8;/WAIT_LIMIT : 9;/',reg_ack rose without a request)
 	$(call model_run,beat_hub_no_withhold,beat_hub,-e 's/WITHHOLD : true;/WITHHOLD : false;/',tile write not sent within 8 cycles)
 	$(call model_run,beat_hub_no_clear,beat_hub,-e 's/WRITER_CLEARS : true;/WRITER_CLEARS : false;/',beat mixed a tag and sectors of different versions)
 	$(call model_run,beat_hub_no_lockstep,beat_hub,-e 's/LOCKSTEP : true;/LOCKSTEP : false;/',eligible beat request waited too long)
