@@ -15,11 +15,13 @@ Register port
 the core side and the three synchronized crossings (request, acknowledge,
 core-in-reset level). The port has the RTL's registers: the sampled request,
 the pending and acknowledged flags, the sampled fields of the access and the
-fields held for the core. The master acts between two edges on what the port
-shows after the first. It may keep ``reg_req`` high for one edge after
-``reg_ack`` and for as long as a core reset hides ``reg_ack``, and it may
-raise its next access as soon as it sees ``reg_ack`` low. Time is two
-interleaved clocks with six or seven ``clk`` edges between two ``reg_clk``
+fields held for the core. ``reg_ack`` is set only at an edge at which
+``reg_req`` is high, so it falls at the edge that first sees ``reg_req`` low,
+one edge before the port releases the access. The master acts between two
+edges on what the port shows after the first. It may keep ``reg_req`` high for
+one edge after ``reg_ack`` and for as long as a core reset hides ``reg_ack``,
+and it may raise its next access as soon as it sees ``reg_ack`` low. Time is
+two interleaved clocks with six or seven ``clk`` edges between two ``reg_clk``
 edges. A synchronizer's first stage may settle either way when its input
 changed within the last source period, so each crossing has a latency of one
 to two receiving cycles and can lose a short pulse. Either reset can start at
@@ -36,9 +38,10 @@ Checks:
   been stable for a full period of the sampling clock;
 * ``reg_ack`` is low from the fourth ``reg_clk`` edge after the core's reset
   begins until the port has seen the core out of reset;
-* with no reset, an access finishes within 9 ``reg_clk`` edges of
-  ``reg_req`` (10 from the master's edge that raised it), and likewise after
+* with no reset, an access finishes within 8 ``reg_clk`` edges of
+  ``reg_req`` (9 from the master's edge that raised it), and likewise after
   the core's hold ends;
+* ``reg_ack`` never rises while ``reg_req`` is low;
 * an acknowledge that the port's state does not expect is an error (a
   rising acknowledge while idle, while waiting out a core reset, or after the
   access).
@@ -59,11 +62,17 @@ Decisions the model forced:
   the reset.
 * The port samples the access's fields at every edge at which ``reg_req`` is
   high and the port is idle, and also at the edge that releases an
-  acknowledged access. A core reset lowers ``reg_ack`` while the port still
-  holds the access as acknowledged, so the master can raise its next access
-  by that edge. Sampled only with the port idle, the port then sends the
-  previous access's fields to the core, which repeats that access and never
-  performs the new one.
+  acknowledged access. ``reg_ack`` falls while the port still holds the
+  access as acknowledged, and a core reset lowers it earlier still, so the
+  master can raise its next access by that edge. Sampled only with the port
+  idle, the port then sends the previous access's fields to the core, which
+  repeats that access and never performs the new one.
+* ``reg_ack`` needs ``reg_req`` high at the edge itself, not only in the
+  port's sample of it. A master may hold ``reg_req`` through a core reset and
+  lower it one edge before the port sees the core out of reset. With
+  ``reg_ack`` set from the sample, it then rises for one cycle with no
+  request out, which the master could take for the acknowledge of its next
+  access.
 * ``reg_rst_n`` also resets the master's access. A master that kept
   ``reg_req`` high across it would have its access performed twice.
 * After ``reg_rst_n`` the port waits for the acknowledge to be low before a
@@ -82,7 +91,7 @@ Results:
      - time (4 threads)
      - result
    * - register port
-     - 1,052,350
+     - 1,037,650
      - 7 s
      - pass
 
@@ -100,10 +109,13 @@ Results:
      - port sampled read data while it changed
    * - ``reg_ack`` required low from the third edge
      - ``reg_ack`` low while the core is in reset
-   * - access bound of 8 edges
+   * - access bound of 7 edges
      - access not finished in time
    * - fields sampled only while the port is idle
      - core performed an access that is not outstanding
+   * - ``reg_ack`` set from the sample of ``reg_req``, with that port's
+       access bound of 9 edges
+     - ``reg_ack`` rose without a request
 
 Left out: the register file's contents (an access is its number modulo 3,
 which the read data carries), the ``reg_we`` distinction (a read and a write
