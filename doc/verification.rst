@@ -23,7 +23,8 @@ Sign-off accepts twelve runs at most. The tile format therefore takes three
 runs: ``formats`` also covers the straddles between counts, and ``widths``
 also covers the fit rule, and random vectors and bursts share ``vectors``,
 with one seed. Each run takes under 1.5 s in
-the two-state simulator, and all twelve also pass in the four-state one.
+the two-state simulator, except ``core_reset`` at about 3 s, and all twelve
+also pass in the four-state one.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +58,11 @@ the two-state simulator, and all twelve also pass in the four-state one.
    * - ``core_reset``
      - core resets of 3, 4 and 10 cycles in mid-traffic and in each handshake
        phase, an access on every port in the first cycle after, tiles never
-       written miss after the tag clear
+       written miss after the tag clear. Then, at ``reg_clk`` periods of 5.0,
+       6.0 and 5.3 ns, an access whose ``reg_ack`` crosses the start of a
+       core reset, with ``reg_req`` held 0 to 9 cycles after ``reg_ack``,
+       and a second access raised as soon as ``reg_ack`` is low, which may
+       fall in the core's hold (also run alone as ``+test=hold_access``)
    * - ``reg_reset``
      - register-port resets in each handshake phase, an access in the first
        cycle after
