@@ -94,7 +94,7 @@ layers = ["M1"]
 # below V1 (make eco-xor) finds M1 unchanged. The nets are those the ECO
 # script routes; the tie that held the reserved STATUS bit low stays in its
 # place with its output unconnected.
-except = ["a1_*", "spare_out[0]", "spare_in[0]", "spare_1_4_low", "spare_1_2_low", "spare_1_4_SDFHx1_5_scan", "spare_0_0_low", "_00228_", "_00229_", "net4429"]
+except = ["a1_*", "spare_out[0]", "spare_in[0]", "spare_1_4_low", "spare_1_2_low", "spare_1_4_SDFHx1_5_scan", "spare_1_0_low", "spare_1_5_low", "_00228_", "_00229_", "net5717"]
 reason = "V1 vias on the M1 pins of the spare cells and the cells they join, which the change must reach from M2"
 
 [[goal]]
