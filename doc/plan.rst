@@ -271,7 +271,11 @@ Clocks and resets
 ``clk`` enters on the west edge at the middle channel and runs to the hub,
 the centre of the tree. The tree reaches each slice's clock pin at its hub
 corner, gather's at the middle of its north edge, and the top's own registers
-in the channels. ``reg_clk`` enters on the north edge and clocks only the
+in the channels. The partitions' pins hang on a branch of their own from the
+hub, and so do the crossbar's merge registers, which take the slices'
+returns: their mean arrival is held 15 ps ahead of the slices' registers,
+and they move with them whenever the branch is balanced against the main
+tree. ``reg_clk`` enters on the north edge and clocks only the
 register port's interface registers.
 
 .. list-table:: Clock budget (first estimates)
@@ -683,8 +687,11 @@ inverted output, so the chains invert.
      - ``scan_in[8]``, the ``reg_clk`` registers, ``scan_out[8]``
      - ``reg_clk``
 
-Every partition has 8 chains. Scan ports are declared in the RTL of every
-level with their outputs tied low and are listed as inserted. Shift runs at
+Every partition has 8 chains. Each is a stretch of a serpentine over the
+placement and starts at its flop nearest its ``scan_in`` pin, so that the
+scan inputs' paths inside a partition are short. Scan ports are declared in
+the RTL of every level with their outputs tied low and are listed as
+inserted. Shift runs at
 100 MHz with every port held to 40% of the period.
 
 A0 and A1
