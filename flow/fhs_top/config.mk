@@ -123,7 +123,15 @@ export FHS_GRT_PORT_MARGIN = 40
 # the routing layers' capacitance at this share (global_route_hold.tcl):
 # extraction of the tree's double-spaced nets gave 0.75 of the estimate.
 export FHS_CLOCK_WIRE_CAP_SCALE = 0.75
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired after the tree and again at global route to this margin.
+# Of the 3,864 buffers of the repair after the tree at 20 ps, some 1,200 sat
+# on the scan inputs of the write port's queues in the middle channel's west
+# arm, whose horizontal tracks the M7 straps' via stacks to the rails cut
+# every 4.32 um; the detailed route left shorts beside the strap at 104.7 um.
+# The repair at global route, now on the clock wires' extracted capacitance,
+# and the timing ECO's hold sessions at both corners stand behind a smaller
+# margin.
+export HOLD_SLACK_MARGIN = 15
 # The tree crosses a die of 300 um to 11,700 sinks: low-threshold buffers of
 # large drive keep its insertion delay inside the specification's 640 ps.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 \
