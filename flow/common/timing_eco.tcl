@@ -98,59 +98,71 @@ proc eco_place_and_route {changed} {
   utl::info FLW 943 "timing ECO routed [llength $nets] nets again"
 }
 
-if { $eco_corner == "slow" } {
-eco_before_repair
-# The final report, which extracts the final DEF after fill, read -1.7 ps on
-# a scan input that read +10.0 ps here; the difference is not traced yet. So
-# paths under ECO_SETUP_MARGIN are mended up to it.
-set margin $::env(ECO_SETUP_MARGIN)
-set setup [eco_slack]
-utl::info FLW 940 [format "routed: setup %.1f ps at the slow corner, before fill" $setup]
-if { $setup >= $margin } {
-  utl::info FLW 941 "no setup ECO"
-  eco_after_repair
-} else {
-
 # SIZING
 # Only cells on failing paths change; every cell keeps its place unless its
-# new size needs room.
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-# Registers keep their cells: a faster clock-to-output of a register broke
-# hold at the fast corner on the scan path from it to its chain neighbour
-# (-2.3 ps), which this session of the slow corner alone does not time.
-set registers {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isSequential] && ![$inst isDoNotTouch] } {
-    $inst setDoNotTouch 1
-    lappend registers $inst
+# new size needs room. Registers keep their cells: a faster clock-to-output
+# of a register broke hold at the fast corner on the scan path from it to
+# its chain neighbour (-2.3 ps), which this session of the slow corner alone
+# does not time. The changed cells' nets are routed anew, and a new route
+# can take a long net round a crowded region: one of the top's tile-write
+# nets came back at 63 fF on a BUFx2 and took setup from +30.7 ps, as sized,
+# to -56.7 ps. So the sizing runs again on the new routes, up to
+# ECO_SETUP_ROUNDS rounds (3 unless set), while setup lies under the margin.
+proc eco_size {margin} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  set registers {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isSequential] && ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      lappend registers $inst
+    }
+  }
+  repair_timing -setup -setup_margin $margin -skip_buffering -skip_buffer_removal -skip_pin_swap \
+    -skip_gate_cloning -skip_cell_moves -skip_remap -skip_placing_again -verbose
+  utl::info FLW 945 [format "repaired: setup %.1f ps at the slow corner" [eco_slack]]
+  foreach inst $registers {
+    $inst setDoNotTouch 0
+  }
+  eco_after_repair
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $masters $name] || [dict get $masters $name] != [[$inst getMaster] getName] } {
+      lappend changed $inst
+    }
+  }
+  return $changed
 }
-repair_timing -setup -setup_margin $margin -skip_buffering -skip_buffer_removal -skip_pin_swap \
-  -skip_gate_cloning -skip_cell_moves -skip_remap -skip_placing_again -verbose
-utl::info FLW 945 [format "repaired: setup %.1f ps at the slow corner" [eco_slack]]
-foreach inst $registers {
-  $inst setDoNotTouch 0
-}
-eco_after_repair
 
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $masters $name] || [dict get $masters $name] != [[$inst getMaster] getName] } {
-    lappend changed $inst
+if { $eco_corner == "slow" } {
+  # The final report, which extracts the final DEF after fill, read -1.7 ps
+  # on a scan input that read +10.0 ps here; the difference is not traced
+  # yet. So paths under ECO_SETUP_MARGIN are mended up to it.
+  set margin $::env(ECO_SETUP_MARGIN)
+  set rounds [expr { [info exists ::env(ECO_SETUP_ROUNDS)] ? $::env(ECO_SETUP_ROUNDS) : 3 }]
+  for {set round 0} {$round < $rounds} {incr round} {
+    eco_before_repair
+    set setup [eco_slack]
+    utl::info FLW 940 [format "round %d: setup %.1f ps at the slow corner, before fill" $round $setup]
+    if { $setup >= $margin } {
+      utl::info FLW 941 "no setup ECO in round $round"
+      eco_after_repair
+      break
+    }
+    set changed [eco_size $margin]
+    utl::info FLW 942 "timing ECO round $round changed [llength $changed] cells"
+    if { [llength $changed] == 0 } {
+      break
+    }
+    eco_place_and_route $changed
+    eco_extract
+    set eco_changed 1
+    utl::info FLW 944 [format "after round %d: setup %.1f ps at the slow corner" $round [eco_slack]]
   }
-}
-utl::info FLW 942 "timing ECO changed [llength $changed] cells"
-if { [llength $changed] > 0 } {
-  eco_place_and_route $changed
-  eco_extract
-  set eco_changed 1
-}
-utl::info FLW 944 [format "after the setup ECO: setup %.1f ps at the slow corner" [eco_slack]]
-}
 }
 
 # HOLD
