@@ -100,42 +100,74 @@ proc eco_place_and_route {changed} {
 
 # SIZING
 # Only cells on failing paths change; every cell keeps its place unless its
-# new size needs room. Registers keep their cells: a faster clock-to-output
-# of a register broke hold at the fast corner on the scan path from it to
-# its chain neighbour (-2.3 ps), which this session of the slow corner alone
-# does not time. The changed cells' nets are routed anew, and a new route
-# can take a long net round a crowded region: one of the top's tile-write
-# nets came back at 63 fF on a BUFx2 and took setup from +30.7 ps, as sized,
-# to -56.7 ps. So the sizing runs again on the new routes, up to
-# ECO_SETUP_ROUNDS rounds (3 unless set), while setup lies under the margin.
+# new size needs room. Registers and the clock tree's cells keep their
+# cells: a faster clock-to-output of a register broke hold at the fast
+# corner on the scan path from it to its chain neighbour (-2.3 ps), which
+# this session of the slow corner alone does not time.
+#
+# Threshold swaps come first: a cell of another threshold has the same
+# outline and pins, so its wires stay. Only where they do not reach the
+# margin are cells sized, and the sized cells' nets are routed anew. A new
+# route can take a long net round a crowded region: one of the top's
+# tile-write nets came back at 63 fF on a BUFx2 and took setup from +30.7 ps,
+# as sized, to -56.7 ps, and each further round of sizing and routing moved
+# another such net (-7.3 ps, then -51.6 ps).
+proc eco_base_cell {master} {
+  regsub {_ASAP7_75t_[A-Z]+$} $master {} base
+  return $base
+}
+
 proc eco_size {margin} {
   set block [ord::get_db_block]
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  set registers {}
+  set held {}
   foreach inst [$block getInsts] {
-    if { [[$inst getMaster] isSequential] && ![$inst isDoNotTouch] } {
+    if { [$inst isDoNotTouch] } {
+      continue
+    }
+    set clock_cell 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { [$iterm isOutputSignal] && $net != "NULL" && [$net getSigType] == "CLOCK" } {
+        set clock_cell 1
+      }
+    }
+    if { [[$inst getMaster] isSequential] || $clock_cell } {
       $inst setDoNotTouch 1
-      lappend registers $inst
+      lappend held $inst
     }
   }
-  repair_timing -setup -setup_margin $margin -skip_buffering -skip_buffer_removal -skip_pin_swap \
-    -skip_gate_cloning -skip_cell_moves -skip_remap -skip_placing_again -verbose
+  repair_timing -setup -setup_margin $margin -sequence vt_swap -skip_last_gasp -verbose
+  utl::info FLW 951 [format "threshold swaps: setup %.1f ps at the slow corner" [eco_slack]]
+  if { [eco_slack] < $margin } {
+    repair_timing -setup -setup_margin $margin -skip_buffering -skip_buffer_removal -skip_pin_swap \
+      -skip_gate_cloning -skip_cell_moves -skip_remap -skip_placing_again -skip_last_gasp -verbose
+  }
   utl::info FLW 945 [format "repaired: setup %.1f ps at the slow corner" [eco_slack]]
-  foreach inst $registers {
+  foreach inst $held {
     $inst setDoNotTouch 0
   }
   eco_after_repair
-  set changed {}
+  set swapped 0
+  set sized {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { ![dict exists $masters $name] || [dict get $masters $name] != [[$inst getMaster] getName] } {
-      lappend changed $inst
+    set master [[$inst getMaster] getName]
+    if { ![dict exists $masters $name] } {
+      lappend sized $inst
+    } elseif { [dict get $masters $name] != $master } {
+      if { [eco_base_cell [dict get $masters $name]] == [eco_base_cell $master] } {
+        incr swapped
+      } else {
+        lappend sized $inst
+      }
     }
   }
-  return $changed
+  utl::info FLW 952 "$swapped cells swapped to another threshold, [llength $sized] sized"
+  return [list $swapped $sized]
 }
 
 if { $eco_corner == "slow" } {
@@ -153,14 +185,16 @@ if { $eco_corner == "slow" } {
       eco_after_repair
       break
     }
-    set changed [eco_size $margin]
-    utl::info FLW 942 "timing ECO round $round changed [llength $changed] cells"
-    if { [llength $changed] == 0 } {
+    lassign [eco_size $margin] swapped changed
+    utl::info FLW 942 "timing ECO round $round changed [expr {$swapped + [llength $changed]}] cells"
+    if { $swapped + [llength $changed] == 0 } {
       break
     }
-    eco_place_and_route $changed
-    eco_extract
     set eco_changed 1
+    if { [llength $changed] > 0 } {
+      eco_place_and_route $changed
+    }
+    eco_extract
     utl::info FLW 944 [format "after round %d: setup %.1f ps at the slow corner" $round [eco_slack]]
   }
 }
