@@ -1284,6 +1284,58 @@ module fhs_tb #(
     reg_check(A_CONFLICTS);
     check_status_and_clamps();
     note($sformatf("%0d pairs within the bound, largest latency %0d cycles; %0d pairs met a stall", bound_pairs, bound_max, bound_skipped));
+    refund_sweep();
+  endtask
+
+  // REFUNDS AFTER A STALL
+  // One pixel port stops while a batch's pairs stream in, and a run of
+  // forward vectors follows the batch's last backward vector. Each of them
+  // gives its share back as it arrives, while the stopped path may hold a
+  // full return buffer. The port stops lead vectors before the run and is
+  // ready again delay cycles after the backward vector behind the run is
+  // next, or after 40 cycles. That vector can be taken 3 cycles after the
+  // last forward one, so with a delay of up to 2 its pair is held to the
+  // bound with many beats still waiting ahead of it.
+  task automatic refund_trial(int port, int lead, int run, int delay);
+    int waited;
+    for (int k = 0; k < 2; k++) begin
+      for (int i = 0; i < 8 + k * run; i++)
+        stim.batch_pairs.push_back(column_pair());
+      stim.add_batch(8 + k * run);
+    end
+    stim.link_batches(ALTERNATE);
+    // left on the link when the run starts: the run and the second batch's backward vectors
+    while (stim.vectors.size() > 2 * run + 8 + lead)
+      @(posedge clk);
+    px_ready_pct[port] = 0;
+    waited = 0;
+    while (stim.vectors.size() > 8 + run && waited < 40) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited < 40)
+      wait_cycles(delay);
+    px_ready_pct[port] = 100;
+    drain();
+  endtask
+
+  task automatic refund_sweep();
+    int checked;
+    checked = bound_pairs;
+    bound_max = 0;
+    bound_check = 1'b1;
+    for (int port = 0; port < 2; port++)
+      for (int run = 3; run <= 6; run += 3)
+        for (int lead = 0; lead < 8; lead++)
+          for (int delay = 0; delay < 3; delay++)
+            refund_trial(port, lead, run, delay);
+    bound_check = 1'b0;
+    checked = bound_pairs - checked;
+    if (checked < 2 * 2 * 8 * 3 * 8)
+      fail($sformatf("bench error: only %0d pairs held to the bound after a refund", checked));
+    reg_check(A_CONFLICTS);
+    check_status_and_clamps();
+    note($sformatf("%0d pairs within the bound after a stall of one port and a run of forward vectors, largest latency %0d cycles", checked, bound_max));
   endtask
 
   task automatic run_pacing();
