@@ -23,8 +23,9 @@ Sign-off accepts twelve runs at most. The tile format therefore takes three
 runs: ``formats`` also covers the straddles between counts, and ``widths``
 also covers the fit rule, and random vectors and bursts share ``vectors``,
 with one seed. Each run takes under 1.5 s in
-the two-state simulator, except ``core_reset`` at about 3 s, and all twelve
-also pass in the four-state one.
+the two-state simulator, except ``backpressure`` at about 2 s and
+``core_reset`` at about 3 s. All twelve also passed in the four-state one
+before the refund trials were added, and have not been run there since.
 
 .. list-table::
    :header-rows: 1
@@ -48,8 +49,11 @@ also pass in the four-state one.
      - random stalls on both pixel ports; ``CONFLICTS`` stays 0 for pairs in
        different slices while one port stops; then stalls of 19 to 26 cycles
        on either port and on both, four of each, while pairs stream in, and
-       every pair whose ports were ready from its acceptance must meet the
-       20-cycle latency (``+test=pacing`` runs this part alone)
+       refund trials in which one port stops before a run of forward
+       vectors and is ready again just before the backward vector behind
+       it is taken; every pair whose ports were ready from its acceptance
+       must meet the 20-cycle latency (``+test=pacing`` runs this part
+       alone)
    * - ``writes``
      - tile writes under full read load against the minimum write rate
    * - ``cache``
@@ -127,9 +131,9 @@ Results
      - ``workload``: 8.000 cycles a pair, 19 cycles of latency; ``writes``:
        8.000 and 2.000 cycles a write; ``cache``: pools of 98 to 105 tiles;
        ``race``: 51 rows absent or part written, 30 clears followed at once
-       by a sector write; ``backpressure``: 823 pairs after stalls, at most
-       19 cycles of latency
-   * - the twelve runs, four states
+       by a sector write; ``backpressure``: 827 pairs after stalls and 1,629
+       after refunds, at most 19 cycles of latency
+   * - the twelve runs, four states, before the refund trials
      - pass
      - ``workload``: 8.000 cycles a pair, 16 cycles of latency
    * - the bench in sign-off
@@ -139,7 +143,7 @@ Results
      - pass
      - six runs on copies of the RTL whose LANES default is 8: 16.000
        cycles a pair, 19 cycles of latency; ``pacing``: 447 pairs after
-       stalls, at most 19 cycles of latency
+       stalls and 1,783 after refunds, at most 19 cycles of latency
    * - ``sim-lanes24-fails``
      - pass
      - the error names ``fhs_unsupported_lanes``; the same target with 16 in
@@ -182,18 +186,62 @@ This rests on reasoning from the RTL and on every run, not on a proof.
   conservative after a forward vector that arrives over its start limit.
   Every bound the specification states still holds. The exact ``vec_ready``
   schedule is left free.
+* gather, the refund term stuck off in the pacer's kept, unallowed backlog
+  (``u_pacer.refund`` in ``~refund & ~fits``): on a refund that lets no
+  vector in, the next backlog is the returned count ORed with the kept one,
+  and on a refund that lets one in past the full check, the allowed count
+  ORed with the kept one. Either value is at least the true one, so the
+  backlog stays an upper bound of the
+  cycles before a new pair can start and the pacer only becomes more
+  conservative. ``workload`` still gives 8.000 cycles a pair at 16 lanes and
+  16.000 at 8, with 19 cycles of latency.
+* gather, bit 2 of path 0's waiting beats stuck at 1 in the pacer's sum
+  (``ahead0``): the sum can only grow, by 4, so the pacer only becomes more
+  conservative. The pair rate is the one bound it could break, and the
+  mutant only holds back a vector while path 0 has 8 to 11 beats waiting.
+  At 8 lanes path 0 reaches 11 in ``workload``, which then fails at 16.983
+  cycles a pair. At 16 lanes it reaches 9, where the mutant lets a vector
+  in at a backlog of 6 in place of 8, and every run passes with 8.000
+  cycles a pair, as does a trial workload with every forward block on one
+  tile column. That no
+  16-lane stream brings path 0 to 10 or 11 waiting beats with both ports
+  ready rests on these runs only.
+* gather, the waiting-beat check of either path stuck true in the pacer's
+  refund (``ahead0`` or ``ahead1`` against ``WAIT_LIMIT + PAIR_CYCLES``):
+  the pacer lets more vectors in after a refund, but not into a pair that
+  can miss the bound. Take w as a path's waiting beats and u as the cycles
+  of beats not yet issued ahead of a new pair. An issued beat lowers u by 1
+  and raises w by at most 1, and a beat sent lowers w, so w + u never grows
+  until a backward vector is let in. A refund comes only from a forward
+  vector or an empty slot, and a slot let in by a refund gives the next
+  refund only if it is one of these too. A row of refunds therefore starts
+  at a slot that the full check let in, at w + u of at most 19 on both
+  paths, and lets in no backward vector until its last. That one is let
+  in at a w + u that is still at most 19, and the bound holds as after a
+  full check. The start limit in the refund stays. The refund trials of
+  ``backpressure`` and ``pacing`` let backward vectors in by a refund with
+  the stopped path's return buffer full. With either check or both stuck
+  true, every run passes at 16 and 8 lanes with at most 20 cycles of
+  latency (19 on the RTL), and 400 random trials of the same kind gave no
+  more. The same trials fail on a pacer that counts no waiting beats, at
+  22 cycles.
 * gather, a reset value of a request field: the field is read only with
   ``rqP_valid``, which loads with it.
 * top, one return-buffer entry of gather loading while it holds unsent data:
   its own beats rewrite every column before it is sent.
-* slice, the upper row's claim of bank 3 for a second sector stuck on: it
-  fires only where the extra read is of the word the lower row reads anyway,
-  or of a bank that no row selects. The same claim of bank 0 across a
-  straddle is caught by ``formats``, which places the lower tile away from
-  the tile above. The top's run drew the same kind of mutant in
-  ``u_slice3.u_banks.row_owned`` (survivor 104 of rel-2); which bank and
-  row it hits was not read, so this reasoning covers it only if it is
-  again the upper row's claim of bank 3.
+* slice, the upper row's claim of bank 1, 2 or 3 for a second sector stuck
+  on (``u_banks.rows[0].two_sectors``): it changes only tiles of 4 and 8
+  sectors, where the upper row's second sector is in bank 1, 2 or 3 only
+  for tile rows 0 to 6. The lower row is then the next row of the same
+  tile, so the extra read is of the word the lower row reads anyway, or of
+  a bank that no row selects. At 8 lanes a beat has one row and no extra
+  read is used. Each of the three was planted and passes all twelve runs.
+  The same claim of bank 0 fires on a straddle from tile row 7, and 11 of
+  the 12 runs catch it, ``formats`` among them because it places the lower
+  tile away from the tile above. The top's run drew the same kind of
+  mutant in ``u_slice3.u_banks.row_owned`` (survivor 104 of rel-2); which
+  bank and row it hits was not read, so this reasoning covers it only if
+  it is again the upper row's claim of bank 1, 2 or 3.
 * slice and top, a clock gate's test enable stuck at 0: ``scan_en`` and
   ``test_mode`` are 0 in normal operation, so the gate's test pin is 0 either
   way. Scan shift through the gates is covered by the scan-shift check.
