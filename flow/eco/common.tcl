@@ -269,7 +269,10 @@ proc eco_reset_near { register point } {
 # that the change does not join. With hold set, every other net's wire is
 # held (wire type FIXED) during the route and given back as ROUTED after it,
 # so that only the change's nets move. If the route then leaves violations,
-# the spare group named by retry_group has no room for the change: its name
+# it runs once more with the wires of the cells beside them free. If
+# violations are still left, or the
+# router finds no access to a pin with the wires held, the spare group
+# named by retry_group has no room for the change: its name
 # goes to RESULTS_DIR/eco_retry and the script stops, and the caller runs
 # the script again with that group in ECO_SKIP_GROUPS (tools/eco.mk).
 proc eco_route { {hold 0} {retry_group {}} } {
@@ -293,14 +296,73 @@ proc eco_route { {hold 0} {retry_group {}} } {
   }
   set report $::env(REPORTS_DIR)/eco_route_drc.rpt
   global_route -end_incremental
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -bridge_antennas -output_drc $report -verbose 1
+  # With the other wires held, the router may find no access to a spare
+  # cell's pin at all, and stops; that group too has no room for the change.
+  if { [catch { detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+                  -bridge_antennas -output_drc $report -verbose 1 } message] } {
+    if { $retry_group != "" } {
+      set stream [open $::env(RESULTS_DIR)/eco_retry w]
+      puts $stream $retry_group
+      close $stream
+    }
+    eco_fail "the route of the change's nets stopped: $message"
+  }
   foreach net $held {
     $net setWireType ROUTED
   }
   set stream [open $report]
   set left [regexp -all {violation type:} [read $stream]]
   close $stream
+  # Violations between the change's own nets, by the cells it joins, may
+  # need a neighbour's wire to move: the router goes over the layout once
+  # more with the wires of the cells within ECO_RELEASE_UM (2 um unless set) of each
+  # violation free and every other wire still held.
+  if { $left != 0 && $hold } {
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set reach [ord::microns_to_dbu [expr { [info exists ::env(ECO_RELEASE_UM)] ? $::env(ECO_RELEASE_UM) : 2.0 }]]
+    set windows {}
+    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
+      lappend windows [list [expr {[ord::microns_to_dbu $x0] - $reach}] [expr {[ord::microns_to_dbu $y0] - $reach}] \
+        [expr {[ord::microns_to_dbu $x1] + $reach}] [expr {[ord::microns_to_dbu $y1] + $reach}]]
+    }
+    if { [llength $windows] != $left } {
+      eco_fail "read [llength $windows] violation boxes of $left in $report"
+    }
+    set released {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set box [$inst getBBox]
+      foreach window $windows {
+        lassign $window wx0 wy0 wx1 wy1
+        if { [$box xMax] >= $wx0 && [$box xMin] <= $wx1 && [$box yMax] >= $wy0 && [$box yMin] <= $wy1 } {
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if { $net != "NULL" && $net in $held && $net ni $released } {
+              lappend released $net
+            }
+          }
+        }
+      }
+    }
+    foreach net $held {
+      if { $net ni $released } {
+        $net setWireType FIXED
+      }
+    }
+    utl::warn FLW 988 "$left violations left with the other wires held; routed again with [llength $released] wires beside them free: [lmap net $released {$net getName}]"
+    set failed [catch { detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+                          -bridge_antennas -output_drc $report -verbose 1 } message]
+    foreach net $held {
+      $net setWireType ROUTED
+    }
+    if { $failed } {
+      eco_fail "the second route of the change's nets stopped: $message"
+    }
+    set stream [open $report]
+    set left [regexp -all {violation type:} [read $stream]]
+    close $stream
+  }
   if { $left != 0 } {
     if { $retry_group != "" } {
       set stream [open $::env(RESULTS_DIR)/eco_retry w]
