@@ -74,7 +74,7 @@ eco-level: $(B)/final.done
 		test $$tries -lt $(ECO_TRIES) || { echo "ECO: no spare group routed in $$tries tries"; exit 1; }; \
 		group=$$(cat $(A1_B)/results/eco_retry); rm $(A1_B)/results/eco_retry; \
 		mv $(A1_B)/logs/eco.log $(A1_B)/logs/eco_try$$tries.log; \
-		echo "ECO: spare group $$group left violations with the other wires held; again without it"; \
+		echo "ECO: spare group $$group left violations or a pin without access with the other wires held; again without it"; \
 		skip="$$skip $$group"; \
 	done
 	grep -h "FLW-099" $(A1_B)/logs/eco.log
