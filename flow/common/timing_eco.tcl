@@ -199,6 +199,86 @@ if { $eco_corner == "slow" } {
   }
 }
 
+# SLEW
+# A net that the ECO routed anew can come back long enough that its loads
+# see more than the Liberty limit of slew (the top: 336 ps against 320 ps
+# on two loads of BUFx2 drivers). Each such net's driver takes a cell of
+# its kind and threshold with twice the drive or more, and its nets are
+# routed again, up to two rounds.
+proc eco_slew_pins {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc eco_larger_master {master} {
+  if { ![regexp {^(.+?)x([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> family drive fast vt] } {
+    return "NULL"
+  }
+  set best "NULL"
+  set best_drive 0
+  set largest "NULL"
+  set largest_drive $drive
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if { ![regexp {^(.+?)x([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} [$candidate getName] -> other other_drive other_fast other_vt]
+           || $other != $family || $other_vt != $vt || $other_drive <= $drive } {
+        continue
+      }
+      if { $other_drive >= 2 * $drive && ($best == "NULL" || $other_drive < $best_drive) } {
+        set best $candidate
+        set best_drive $other_drive
+      }
+      if { $other_drive > $largest_drive } {
+        set largest $candidate
+        set largest_drive $other_drive
+      }
+    }
+  }
+  return [expr { $best != "NULL" ? $best : $largest }]
+}
+
+if { $eco_corner == "slow" } {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 2} {incr round} {
+    set pins [eco_slew_pins]
+    utl::info FLW 953 "slew round $round: [llength $pins] pins over their limit"
+    set upsized {}
+    foreach name $pins {
+      set net [get_nets -of_objects [get_pins $name]]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if { [llength $driver] != 1 } {
+        utl::warn FLW 954 "$name: no single driving pin to upsize"
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if { $inst == "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isSequential] || $inst in $upsized } {
+        continue
+      }
+      set master [eco_larger_master [[$inst getMaster] getName]]
+      if { $master == "NULL" } {
+        utl::warn FLW 955 "$name: no larger cell for [$inst getName] ([[$inst getMaster] getName])"
+        continue
+      }
+      utl::info FLW 956 "$name: [$inst getName] from [[$inst getMaster] getName] to [$master getName]"
+      $inst swapMaster $master
+      lappend upsized $inst
+    }
+    if { [llength $upsized] == 0 } {
+      break
+    }
+    eco_place_and_route $upsized
+    eco_extract
+    set eco_changed 1
+    utl::info FLW 957 [format "after slew round %d: setup %.1f ps at the slow corner" $round [eco_slack]]
+  }
+}
+
 # HOLD
 # Register and partition input pins whose hold slack lies under the margin,
 # with their setup slack where the corner times it
