@@ -94,8 +94,88 @@ proc eco_place_and_route {changed} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
-  utl::info FLW 943 "timing ECO routed [llength $nets] nets again"
+  # Every other net's wire is held (FIXED) while the changed nets are
+  # routed: free, the router moved wires beside them, and a long tile-write
+  # net of the top came back round the crowded west arm at 63 fF on a BUFx2
+  # (setup -56.7 ps) in two ECO runs, and with it loads over their slew
+  # limit. Where the held route leaves violations, the wires of the cells
+  # within 2 um of each go free and the router goes over them once more.
+  set report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+  array unset ::eco_changed_net
+  foreach net $nets {
+    set ::eco_changed_net([$net getName]) 1
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [info exists ::eco_changed_net([$net getName])] || [$net getWire] == "NULL"
+         || [$net getWireType] != "ROUTED" } {
+      continue
+    }
+    $net setWireType FIXED
+    lappend held $net
+  }
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+  set left [eco_violations $report]
+  if { $left > 0 } {
+    array unset released
+    array set released [eco_release $report 2.0]
+    foreach net $held {
+      if { ![info exists released([$net getName])] } {
+        $net setWireType FIXED
+      } else {
+        $net setWireType ROUTED
+      }
+    }
+    utl::warn FLW 958 "$left violations left with [llength $held] wires held; routed again with [array size released] of them free"
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+    set left [eco_violations $report]
+  }
+  foreach net $held {
+    $net setWireType ROUTED
+  }
+  if { $left > 0 } {
+    utl::error FLW 959 "$left violations left by the timing ECO's route ($report)"
+  }
+  utl::info FLW 943 "timing ECO routed [llength $nets] nets again with [llength $held] other wires held"
+}
+
+proc eco_violations {report} {
+  if { ![file exists $report] } {
+    utl::error FLW 960 "no violation report $report from the router"
+  }
+  set stream [open $report]
+  set count [regexp -all {violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# Names of the nets joined to cells within REACH um of a violation in REPORT
+proc eco_release {report reach} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set margin [ord::microns_to_dbu $reach]
+  set windows {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
+    lappend windows [list [expr {[ord::microns_to_dbu $x0] - $margin}] [expr {[ord::microns_to_dbu $y0] - $margin}] \
+      [expr {[ord::microns_to_dbu $x1] + $margin}] [expr {[ord::microns_to_dbu $y1] + $margin}]]
+  }
+  array set released {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window wx0 wy0 wx1 wy1
+      if { [$box xMax] >= $wx0 && [$box xMin] <= $wx1 && [$box yMax] >= $wy0 && [$box yMin] <= $wy1 } {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if { $net != "NULL" } {
+            set released([$net getName]) 1
+          }
+        }
+      }
+    }
+  }
+  return [array get released]
 }
 
 # SIZING
