@@ -98,8 +98,10 @@ proc eco_place_and_route {changed} {
   # routed: free, the router moved wires beside them, and a long tile-write
   # net of the top came back round the crowded west arm at 63 fF on a BUFx2
   # (setup -56.7 ps) in two ECO runs, and with it loads over their slew
-  # limit. Where the held route leaves violations, the wires of the cells
-  # within 2 um of each go free and the router goes over them once more.
+  # limit. With every other wire held, the router found no access to some
+  # pins of the resized cells. So the wires of the cells within 2 um of each
+  # changed cell go free as well, then those within 2 um of each violation
+  # that route leaves, and a violation left after that stops the stage.
   set report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
   array unset ::eco_changed_net
   foreach net $nets {
@@ -111,32 +113,71 @@ proc eco_place_and_route {changed} {
          || [$net getWireType] != "ROUTED" } {
       continue
     }
-    $net setWireType FIXED
     lappend held $net
   }
-  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
-  set left [eco_violations $report]
-  if { $left > 0 } {
-    array unset released
-    array set released [eco_release $report 2.0]
+  array unset released
+  array set released [eco_release_near $changed 2.0]
+  set left -1
+  for {set attempt 0} {$attempt < 2} {incr attempt} {
+    set free 0
     foreach net $held {
-      if { ![info exists released([$net getName])] } {
-        $net setWireType FIXED
-      } else {
+      if { [info exists released([$net getName])] } {
         $net setWireType ROUTED
+        incr free
+      } else {
+        $net setWireType FIXED
       }
     }
-    utl::warn FLW 958 "$left violations left with [llength $held] wires held; routed again with [array size released] of them free"
-    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+    set failed [catch { detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 } message]
+    foreach net $held {
+      $net setWireType ROUTED
+    }
+    if { $failed } {
+      utl::error FLW 961 "the timing ECO's route with $free wires beside the changed cells free stopped: $message"
+    }
     set left [eco_violations $report]
+    utl::info FLW 962 "timing ECO route $attempt: [llength $nets] changed nets, $free other wires free, [expr {[llength $held] - $free}] held, $left violations left"
+    if { $left == 0 } {
+      break
+    }
+    array set released [eco_release $report 2.0]
   }
-  foreach net $held {
-    $net setWireType ROUTED
-  }
-  if { $left > 0 } {
+  if { $left != 0 } {
     utl::error FLW 959 "$left violations left by the timing ECO's route ($report)"
   }
-  utl::info FLW 943 "timing ECO routed [llength $nets] nets again with [llength $held] other wires held"
+  utl::info FLW 943 "timing ECO routed [llength $nets] nets again"
+}
+
+# Names of the nets joined to cells within REACH um of any of INSTS
+proc eco_release_near {insts reach} {
+  set margin [ord::microns_to_dbu $reach]
+  set windows {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  return [eco_nets_in $windows]
+}
+
+proc eco_nets_in {windows} {
+  array set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window wx0 wy0 wx1 wy1
+      if { [$box xMax] >= $wx0 && [$box xMin] <= $wx1 && [$box yMax] >= $wy0 && [$box yMin] <= $wy1 } {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if { $net != "NULL" } {
+            set found([$net getName]) 1
+          }
+        }
+        break
+      }
+    }
+  }
+  return [array get found]
 }
 
 proc eco_violations {report} {
@@ -160,22 +201,7 @@ proc eco_release {report reach} {
     lappend windows [list [expr {[ord::microns_to_dbu $x0] - $margin}] [expr {[ord::microns_to_dbu $y0] - $margin}] \
       [expr {[ord::microns_to_dbu $x1] + $margin}] [expr {[ord::microns_to_dbu $y1] + $margin}]]
   }
-  array set released {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set box [$inst getBBox]
-    foreach window $windows {
-      lassign $window wx0 wy0 wx1 wy1
-      if { [$box xMax] >= $wx0 && [$box xMin] <= $wx1 && [$box yMax] >= $wy0 && [$box yMin] <= $wy1 } {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if { $net != "NULL" } {
-            set released([$net getName]) 1
-          }
-        }
-      }
-    }
-  }
-  return [array get released]
+  return [eco_nets_in $windows]
 }
 
 # SIZING
