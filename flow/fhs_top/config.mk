@@ -159,14 +159,13 @@ export FHS_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(FHS_TOP_DIR)/fastroute.tcl
-# The first global route may end with a few gcell edges short of tracks:
-# the hold repair at global route (global_route_hold.tcl) reroutes after it,
-# and its report ends the stage if more than FHS_GRT_SHORT_EDGES edges are
-# left then. With the mended RTL the top's placement left 34 edges after the
-# first route and 28 after the repair's, of 6.7 million tracks, beside the
-# write port's queues in the middle channel's west arm.
+# The first global route may end with a few gcell edges short of tracks,
+# which the hold repair's route does not clear: with the mended RTL the top
+# left 34 after the first route and 28 after the repair's, of 6.7 million
+# tracks, beside the M7 strap at 104.68 um in the middle channel's west arm,
+# and the detailed route found room for them. The flow's report of the
+# detailed route, held to no violation, judges the result.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export FHS_GRT_SHORT_EDGES = 50
 export PRE_GLOBAL_ROUTE_TCL = $(FHS_TOP_DIR)/partition_metal.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FHS_TOP_DIR)/global_route_hold.tcl
 # The repair after global routing buffered nets that met their limits

@@ -125,21 +125,9 @@ utl::info FLW 85 [format "global routes after %d delay buffers: top registers %.
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
-set congestion_report $::env(REPORTS_DIR)/congestion_post_hold.rpt
-global_route -end_incremental -congestion_report_file $congestion_report
 # The first global route may leave a few edges short (GLOBAL_ROUTE_ARGS);
-# at most FHS_GRT_SHORT_EDGES may be left once the repair's nets are routed,
-# a few tracks that the detailed router finds beside them.
-if { ![file exists $congestion_report] } {
-  utl::error FLW 87 "No congestion report from the global route after the hold repair."
-}
-set stream [open $congestion_report]
-set overflow [regexp -all {violation type:} [read $stream]]
-close $stream
-if { $overflow > $::env(FHS_GRT_SHORT_EDGES) } {
-  utl::error FLW 88 "$overflow congested gcell edges left after the hold repair's global route, more than $::env(FHS_GRT_SHORT_EDGES) ($congestion_report)."
-}
-utl::info FLW 89 "$overflow congested gcell edges left after the hold repair's global route (at most $::env(FHS_GRT_SHORT_EDGES))"
+# the detailed route that follows is held to no violation.
+global_route -end_incremental
 source $::env(LAYER_PARASITICS_FILE)
 # The priority tie and the inverter behind it, held since the tree
 # (cts_after.tcl), are free again for the scripts on the routed database.
