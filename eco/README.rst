@@ -65,50 +65,53 @@ Bench changes
 Layouts and open items
 ----------------------
 
-Both scripts run on the current A0 (top-19, gather-5) with
-``make eco-level``: gather's status change takes spare group ``spare_1_4``
-for the bit, ``spare_0_0`` for the NAND2 of the clamp flags and two
-inverters of ``spare_1_2`` that repeat the clamp net across the block (its
-slew was 364 ps against 320 ps without them), 18 nets in all. The top's
-change takes spare group ``spare_spine_upper_0`` (its flop 17.1 um from the
-tie) for the arbitration, and two inverters of ``spare_spine_lower_0`` and
+Both scripts run on the current A0 with ``make eco-level``: gather's
+status change takes spare group ``spare_1_4`` for the bit, ``spare_1_0``
+for the NAND2 of the clamp flags and inverters of ``spare_1_2`` and
+``spare_1_5`` that repeat the clamp net across the block, 19 nets in all.
+The top's change takes spare group ``spare_spine_upper_0`` for the
+arbitration, and two inverters of ``spare_spine_lower_0`` and
 ``spare_spine_lower_1`` that repeat gather's status output on the top's
 wire, 14 nets in all. No cell is added, moved or resized. The timing of the
-paths that A1 opens and how A0 now keeps room for them is in
+paths that A1 opens and how A0 keeps room for them is in
 ``runs/a1_timing.rst``.
 
-How the top's route keeps to the change's nets
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+How the routes keep to the change's nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The router clears the first violations of new wires by moving the wires
-beside them: routed with the other nets free, the top's change moved 223
-neighbouring nets (232 rerouted, 25 of them with new V1 vias on their M1
+beside them: routed with the other nets free, the top's change of v1.0 moved
+223 neighbouring nets (232 rerouted, 25 of them with new V1 vias on their M1
 pins, against the A1 rule that only the change's nets move and the goal of
-20). Three cures were tried and not kept: every other net under dont_touch
-(the route left a loop on a held scan-enable net), every net but those of
-the used spare group under dont_touch (232 moved all the same), and every
-other net named to give way last (157 moved, a clock net among them). The
-router does not move a wire whose type is FIXED, so ``eco_route`` in
-``flow/eco/common.tcl`` now holds every other net's wire as FIXED during the
-route and gives it back as ROUTED after it. With every wire held, the hub
-group, which lies under the hub's own wiring, left 21 violations round its
-pins (in a trial of the arbitration alone, most of them between the change's
-own nets): there is no room for them there unless other wires move. The
-script therefore writes the group's name and stops when the held route
-leaves violations, and ``make eco-level`` runs it again without that group,
-at most four times. The second try takes ``spare_spine_upper_0`` and routes
-with no violation; sign-off finds 15 nets rerouted (the 14 of the change and
-the tie-copy net that loses its via) and no other change (run so-ta1-x2).
-Gather's script routes as before, without holding other wires: its route
-meets the goal of 20 (gather-a1-so2), and its A1 layout, rebuilt with the
-new common script, is byte for byte the one signed off there.
+20), and gather's change moved 19 to 21 nets. Three cures were tried and not
+kept: every other net under dont_touch (the route left a loop on a held
+scan-enable net), every net but those of the used spare group under
+dont_touch (232 moved all the same), and every other net named to give way
+last (157 moved, a clock net among them). The router does not move a wire
+whose type is FIXED, so ``eco_route`` in ``flow/eco/common.tcl`` holds
+every other net's wire as FIXED during the route and gives it back as
+ROUTED after it, in both scripts. If the held route leaves violations, the
+wires of the cells within 2 um of each go free and the router goes over
+them once more. If violations are still left, or the router finds no
+access to a pin with the wires held, the script writes the spare group's
+name and stops, and ``make eco-level`` runs it again without that group, at
+most four times.
+
+On the mended A0 the top's first try, in the hub group, found no access to
+the output of the group's NOR2 with the wires held; the second try takes
+``spare_spine_upper_0`` and routes with no violation. Gather's held route
+takes its groups on the first try. Below M2 only the change's own nets
+change, and the tie net that the top's change leaves unconnected (computed
+from the DEFs of both revisions; the sign-off runs are in
+``runs/mended_rtl.rst``).
 
 Gather's status output, which A0 held low, is driven in A1 by a spare
 INVx1 inside gather over the top's 108 um wire to the register file: its
 slew was 433 ps at the load against 320 ps (top-a1-so1). The two spare
 inverters of the top, taken nearest the points a third and two thirds of
-the way from gather's pin to the load, split the wire into three; the
-electrical check passes (run so-ta1-x2).
+the way from gather's pin to the load, split the wire into three (the
+electrical check passed on v1.0's A1 in run so-ta1-x2; the top's A1 of the
+mended RTL has not had its sign-off run yet, ``runs/mended_rtl.rst``).
 
 Other items
 ~~~~~~~~~~~
@@ -117,7 +120,8 @@ Other items
   under M1. The requirement keeps M1 and what lies below it and changes the
   vias above M1, and the GDS XOR below V1 finds M1 unchanged, so
   ``signoff/fhs_gather_a1.toml`` lists those nets under ``except`` with that
-  reason (run ga1-frozen2: frozen and goals pass).
+  reason (gather-a1-so4: frozen and goals pass, 19 nets rerouted against
+  the goal of 20).
 * The tie that held ``spare_out[0]`` low in A0 stays in its place with its
   output unconnected; the netlist comparison counts a cell without
   connections as removed, so gather's goal allows one removed cell, with
