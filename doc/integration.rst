@@ -177,7 +177,7 @@ and VSS alternate along every row and every column.
        4 mW)
    * - power of the partitions at the workload (estimate, typical-only SRAM
        models)
-     - 68.66 mW a slice, 30.65 mW for gather, from their sign-off runs; the
+     - 68.69 mW a slice, 30.61 mW for gather, from their sign-off runs; the
        grid is sized for 72.6 mW a slice, with its logic at 2.5 times its
        present size
    * - bump pitch
@@ -198,10 +198,9 @@ and VSS alternate along every row and every column.
        grid, 0.5% in each partition)
    * - static IR drop in the top's grid, from the bumps to the partitions'
        pins (estimate, typical-only SRAM models)
-     - 1.88% on VDD (13.2 mV) and 1.93% on VSS (13.5 mV), both at gather,
-       and 1.70 to 1.74% at the slices, at 0.7 V with the partitions' own
-       powers (68.66 mW a slice, 30.65 mW for gather; sign-off run top-so5;
-       top-so6 reads the same at gather)
+     - 1.88% on VDD (13.1 mV) and 1.93% on VSS (13.5 mV), both at gather,
+       at 0.7 V with the partitions' own powers (68.69 mW a slice, 30.61 mW
+       for gather; sign-off run top-so2)
 
 The block needs micro-bumps at 40 um or finer. The pitch and the array
 follow the floorplan, so a resized partition moves them; the figures above
@@ -286,11 +285,11 @@ The slice is the same in both revisions.
 
 A1's top also drives gather's status output, which A0 held low, on to the
 register file through two spare inverters of the top that split its 108 um
-wire. The top's A1 route holds every other wire, so only the change's nets
-move (15 nets rerouted); its cells and M1 are A0's. Both A1 layouts meet
-timing in the flow (top +5.4 ps setup and +5.3 ps hold, gather +19.8 ps
-and +6.2 ps), since A0's timing ECO times the paths that A1 opens
-(``runs/a1_timing.rst``).
+wire. Both A1 routes hold every other wire, so that below M2 only the
+change's nets move; the cells and M1 are A0's. Both A1 layouts meet timing
+(the top +24.5 ps setup at SS and +13.0 ps hold at FF in the flow's final
+report, gather +21.3 ps and +4.6 ps in its sign-off), since A0's timing ECO
+times the paths that A1 opens (``runs/a1_timing.rst``).
 
 The hand-off views of both revisions have the same names, pins and
 constraints. ``make handoff REV=A1`` collects those of A1, with the slice's
