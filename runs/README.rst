@@ -902,6 +902,186 @@ are beside this file.
      -
      -
      -
+   * - slice-m1
+     - ``53b4f0c``
+     - ``fhs_slice``
+     - final; chains start beside their scan pins
+     - +26.1
+     - 0
+     - +3.7
+     - 
+     - 0
+     - 2,377
+   * - gather-m1
+     - ``53b4f0c``
+     - ``fhs_gather``
+     - final; mended pacing
+     - +21.1
+     - 0
+     - +4.6
+     - 
+     - 0
+     - 7,156
+   * - slice-so10
+     - ``c4517a1``
+     - ``fhs_slice``
+     - sign-off: SIGNOFF PASS, 27 checks, lock compared
+     - +26.1
+     - 0
+     - +3.7
+     - 
+     - 0
+     - 
+   * - gather-so9
+     - ``c4517a1``
+     - ``fhs_gather``
+     - sign-off: SIGNOFF PASS, 27 checks, lock compared
+     - +21.1
+     - 0
+     - +4.6
+     - 
+     - 0
+     - 
+   * - gather-a1-so4
+     - ``bc36811``
+     - ``fhs_gather_a1``
+     - sign-off: SIGNOFF PASS, 29 checks, lock compared
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - top-m1
+     - ``9359d5b`` on the v1.0 RTL and partitions
+     - ``fhs_top``
+     - final
+     - -17.9 (``scan_in[0]``)
+     - -20.5
+     - +10.8
+     - 0
+     - 0
+     - 
+   * - top-m2
+     - ``53b4f0c`` and the merges after it
+     - ``fhs_top``
+     - global route, stopped
+     - 
+     - 
+     - 
+     - 34 edges
+     - 
+     - 
+   * - top-m3
+     - ``47168ae``
+     - ``fhs_top``
+     - global route, stopped after the hold repair
+     - 
+     - 
+     - 
+     - 28 edges
+     - 
+     - 
+   * - top-m4
+     - ``702a7da``
+     - ``fhs_top``
+     - detailed route, four shorts; the ECO's extraction refused them
+     - 
+     - 
+     - 
+     - 28 edges
+     - 4
+     - 
+   * - top-t2
+     - ``702a7da`` with a hold margin of 10 ps (scratch worktree)
+     - ``fhs_top``
+     - global route; stopped on a missing congestion report, which the router writes only where an edge is congested
+     - 
+     - 
+     - 
+     - 0 edges
+     - 
+     - 
+   * - top-m5
+     - ``069a486``
+     - ``fhs_top``
+     - ECO; -56.7 after the ECO's route
+     - -56.7
+     - 
+     - 
+     - 28 edges
+     - 0
+     - 
+   * - top-m6
+     - ``361a194``
+     - ``fhs_top``
+     - ECO, three rounds: -56.7, -7.3, -51.6
+     - -51.6
+     - 
+     - 
+     - 28 edges
+     - 0
+     - 
+   * - top-m7
+     - ``9fcb170``
+     - ``fhs_top``
+     - final
+     - +32.7
+     - 0
+     - +13.1
+     - 28 edges
+     - 0
+     - 
+   * - top-so1
+     - ``d891681``
+     - ``fhs_top``
+     - sign-off, stopped in DRC: electrical failed (two loads at 336.5 and 332.6 ps against 320 ps), every other finished check passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-m8
+     - ``cdd6e8d``
+     - ``fhs_top``
+     - ECO; the slew round's route came back at -56.7 with eight loads over the limit
+     - -56.7
+     - 
+     - 
+     - 28 edges
+     - 0
+     - 
+   * - top-m9
+     - ``c911d18``
+     - ``fhs_top``
+     - ECO; no pin access for eleven resized cells with every other wire held
+     - 
+     - 
+     - 
+     - 28 edges
+     - 
+     - 
+   * - top-m10
+     - ``9c9f2ca``
+     - ``fhs_top``
+     - final
+     - +26.8
+     - 0
+     - +13.0
+     - 28 edges
+     - 0
+     - 
+   * - top-so2
+     - ``9c9f2ca``
+     - ``fhs_top``
+     - sign-off: SIGNOFF FAIL, 28 checks pass; levels fails, since slice-so10 predates a comment-only change of ``rtl/fhs_reg_port.v`` that its bench reads
+     - +26.8
+     - 0
+     - +13.0
+     -
+     - 0
+     - 5,545
 
 top-4's flat timing across the levels misses by 10.3 ps at the slow corner,
 and the flow's final report, which loads both corners in one session, shows
@@ -956,3 +1136,6 @@ the top's levels check reads. cand-3 to cand-6 rebuild the candidate's top
 from global route with the clock balance read at extracted capacitance,
 gather's A1 status bit timed with its repeaters and hold mended at the fast
 corner; cand-3 and cand-6 also route A1.
+
+slice-m1 to top-m10 and their sign-off runs lay the mended RTL out anew
+(``mended_rtl.rst``), in one development build on a new machine.
