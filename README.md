@@ -18,45 +18,70 @@ integration).
 
 ## Status
 
-Release v1.0 is commit `dc8c6fa` (tag `v1.0`). One `make signoff` of that
-commit from start to end, run rel-2 in a clean clone with an empty build
-folder (`runs/release_signoff.rst`), gives SIGNOFF PASS at every level of
-both revisions, with the specification's lock compared at each:
+The RTL on main mends three faults of release v1.0 (tag `v1.0`, commit
+`dc8c6fa`): the register port could repeat the previous access in place of
+one raised during a core reset's hold, and could acknowledge for one cycle a
+master that had lowered its request; gather's pacing let a backward vector
+miss the 20-cycle latency just after a pixel-port stall; and the hand-off SDC
+sourced the sign-off command's helper. Every level was laid out anew from
+that RTL (`runs/mended_rtl.rst`), with the flow changes that the new
+placement needed. The slice, gather and gather's A1 are signed off; the top
+is not: its sign-off passed 28 checks and failed one, levels, which found the
+slice's run older than a comment-only change of the register port's RTL
+that the slice's bench also reads. Sign-off, each level in its default
+folder, with the specification's lock compared:
 
-| configuration | checks passed | setup at SS | hold at FF | notes |
-|---|---|---|---|---|
-| A0 `fhs_slice` | 28 | +22.0 ps | +8.9 ps | the slice is the same in A1 |
-| A0 `fhs_gather` | 28 | +19.3 ps | +6.2 ps | |
-| A0 `fhs_top` | 30 | +8.9 ps | +5.3 ps | 319.2 mW, drop 1.93% (estimates) |
-| A1 `fhs_gather_a1` | 30 | +19.8 ps | +6.2 ps | 19 nets rerouted, one unconnected tie counted removed |
-| A1 `fhs_top_a1` | 31 | +5.4 ps | +5.3 ps | 15 nets rerouted (goal 20), none added, moved or resized, two unconnected ties counted removed; 319.2 mW, drop 1.93% (estimates) |
+| configuration | run | verdict | setup at SS | hold at FF | notes |
+|---|---|---|---|---|---|
+| A0 `fhs_slice` | slice-so10 at `c4517a1` | SIGNOFF PASS, 27 checks | +26.1 ps | +3.7 ps | 68.7 mW, drop 0.23% (estimates); the slice is the same in A1 |
+| A0 `fhs_gather` | gather-so9 at `c4517a1` | SIGNOFF PASS, 27 checks | +21.1 ps | +4.6 ps | 30.6 mW, drop 0.18% (estimates) |
+| A0 `fhs_top` | top-so2 at `9c9f2ca` | SIGNOFF FAIL: 28 checks pass, levels fails: slice-so10's bench read `rtl/fhs_reg_port.v` before a comment-only change to it (`8269e1d`) | +26.8 ps | +13.0 ps | 319.3 mW, drop 1.93% (estimates); DRC, LVS and routing pass; not signed off |
+| A1 `fhs_gather_a1` | gather-a1-so4 at `bc36811` | SIGNOFF PASS, 29 checks | +21.3 ps | +4.6 ps | 19 nets rerouted (goal 20), none added, moved or resized |
+| A1 `fhs_top_a1` | not run | open | +24.5 ps (the flow's final report) | +13.0 ps (the flow's final report) | the whole sign-off run did not fit this session; the A1 layout, its own checks and its XOR are done (below) |
 
-The design is signed off by the sign-off command at every level of A0 and
-A1. It does not meet every target of the project's own checks: three misses
-are listed in `signoff/pending`, each with its figure and cause, and make's
-exit status in rel-2 came from them:
+The bench that slice-so10 and gather-so9 ran lacked the refund trials and
+the wider `hold_access` sweep, which came after them; top-so2 ran the bench
+as it is on main. The top's layout is top-m10, built at `9c9f2ca`; commit
+`0f43a84` only drops a gate on the global route's short edges that wrote
+nothing into the database, and the clean build of that commit gave the same
+final report figure for figure. Open: the slice's sign-off again on main,
+then the top's and the top's A1 (`make signoff` runs all of them in
+order).
 
-- flat timing across the levels at the slow corner, -0.4 ps in A0 and -1.7
-  ps in A1, on `scan_in[0]` into slice 0's first scan flop, which lies 102 um
-  from its pin (the top alone meets; `runs/scan_loops.rst`,
-  `runs/a1_timing.rst`);
-- the top's spare reach beside gather, 21.1 um against 20;
+The own checks across the levels on the same layouts: clocks pass (SS 396.9 to 473.6 ps, skew 76.7 ps; FF
+228.8 to 273.6 ps, skew 44.8 ps); flat timing across the levels passes
+(+20.1 ps setup at SS on `tw_valid`, +6.8 ps hold at FF), where v1.0 missed
+by 0.4 ps on `scan_in[0]`; scan shift passes at every level; the floorplan,
+SLVT and spare checks pass but for the two rows below (`make check-clocks`,
+`make check-flat`, `make check-scan`, `make ci-checks`).
+
+Listed in `signoff/pending`, each with its figure and cause:
+
+- the top's spare reach beside gather, 20.7 um against 20;
 - the slice's start at 63.0% by the project's floorplan check (62% within
   1.0).
 
-A1: the top's route holds every other wire and takes the spine spare group
-above the hub, whose pins have room, and two spare inverters repeat
-gather's new status output on the top's wire (`eco/README.rst`). Both A1
-scripts add, move and resize no cell; the GDS XOR below V1 shows no
+A1: gather's status change and the top's arbitration change each route
+metal-only with every other wire held, the top's in the spine group above
+the hub after the hub group's NOR2 had no pin access with the wires held
+(`eco/README.rst`). Both A1 scripts add, move and resize no cell; the GDS XOR below V1 shows no
 difference at any level, equivalence proves both A1 netlists, the bench
-passes the respin run on the A1 netlists, and clocks and scan chains hold
-(`make eco`, in rel-2). `make handoff REV=A0` and `REV=A1` collect each
-revision's GDS, LEF, Liberty per corner, netlist, SPEF and SDC.
+passes the respin run on the A1 netlists, and the clock, flat timing (+20.2
+ps setup, +6.8 ps hold) and scan checks pass on the A1 layouts (`make
+eco-equiv eco-xor eco-xor-cases eco-checks eco-bench`). `make handoff REV=A0` and `REV=A1` collect
+each revision's GDS, LEF, Liberty per corner, netlist and SPEF, and write
+each level's SDC for each mode with the budgets' reference written out as a
+register clock pin, so that it loads without the sign-off command's helper
+(`doc/integration.rst`, Timing budgets at the ports); the generator and its
+slack comparison were run on an earlier development build of this
+session, not on the layouts above.
 
 RTL freeze: commit `c945bc1` (the variable-rate tile format of the slice and
 the tile-write port's input register), lifted from `6e34351` for that
 review finding alone. From then on an RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test; the three mends above each came with a
+failing test (`+test=core_reset` with its `hold_access` cases, the stall
+sweep of `+test=backpressure` and `+test=pacing`).
 
 Open items of the requirements that the design does not meet:
 
@@ -68,68 +93,45 @@ Open items of the requirements that the design does not meet:
 - The design synthesizes to about 95,400 cells against the 305,000 planned.
   Nothing was added to reach the count and nothing was cut.
 
-Weaknesses found and not mended in A0:
+Weaknesses found and not mended:
 
-- The top's flow needs the resizer to leave the arbiter's priority tie and
-  the inverter behind it in place. It did in every landed run; in other
-  placements the tie repair of the repair after the tree, and then that of
-  the hold repair at global route, removed both (`runs/scan_loops.rst`,
-  `runs/candidate_signoff.rst`).
-- The landed top routes in its own placement alone. Placed again with two
-  other seeds, its hold repair at global route took 1,661 and 1,716 ends
-  against 699 and overfilled the centre (runs draw-0 to draw-2,
-  `runs/top_hold_draws.rst`), as the five changes tried since top-9 did.
-  The cause is the crossbar's merge registers: they take the slices'
-  returns through one gate, their clock came from deep in the main tree,
-  and on the global routes it came 30 to 90 ps later than the tree had
-  balanced it against the slices.
-
-The cure is built and measured on branch `cand`, not in main: the merge
-clock gates hang on the partitions' branch at the hub, the slice chains run
-as loops from their scan pins, and the tie is held until the timing ECO
-(`runs/candidate_signoff.rst`). The top then routes in all four placements
-tried, and the slice and gather give SIGNOFF PASS (slice-so9, gather-so8,
-in the folders that the top's levels check reads). From run cand-3 on, the
-clock balance and the hold repair at global route read the tree's
-double-spaced nets at their extracted capacitance (the estimate had put
-the main tree 48 ps late and added a delay ahead of the partitions): the
-skew across the levels is 90.1 ps, 29.9 ps inside the 120 ps (1.7 ps in
-cand-2), flat timing passes (+18.6 ps setup, +6.8 ps hold in cand-6), and the A1 top routes metal-only
-on its first try. The top's sign-off of cand-6 (cand-6-so) passed every check it had finished at this commit, slack among them (+28.0 ps setup at SS, +4.4 ps hold at FF, the figures of the flow's own final report), with its DRC and last checks still running. A1 still misses in
-two places, which keep the candidate off main: the top's A1 setup by
-4.9 ps on gather's new status bit, through the two spare INVx1 that A1
-puts on the top's wire (the A0 timing ECO times that path without them,
-and upsized the buffer they drive), and gather's A1 route, which moves 21
-nets against the goal of 20 (gather-a1-so3). The next steps are to time
-the A1 repeaters in the A0 timing ECO and to hold the other wires in
-gather's A1 route as the top's route does; one whole `make signoff` of the
-candidate has not been run.
+- The top's middle channel is full beside the M7 straps' via stacks in its
+  west arm: the first global route leaves 34 gcell edges short and the
+  route after the hold repair 28 (at most 50 are let through to the
+  detailed router), and a route of a few nets there can come back long.
+  The timing ECO therefore holds every wire but those beside the cells it
+  changes (`flow/common/timing_eco.tcl`).
+- The latency bound after a pixel-port stall is exact: backlog plus waiting
+  beats of 19 gives 20 cycles, so a register added on that path breaks it.
+  Its derivation is in `rtl/fhs_gather_pacer.v` and is checked by the
+  bench's sweep, not proved.
+- Mutants that survive the bench are listed with their reasoning in
+  `doc/verification.rst`; some of that reasoning rests on runs only.
 
 ## Targets and results
 
-Figures are from run rel-2, the whole sign-off run of `dc8c6fa`, unless the
-run column names another (`runs/README.rst` gives each run's commit). SRAM
-power and timing rest on the kit's typical-only SRAM models, so figures
-that include them are estimates.
+Figures are from the sign-off runs and own checks of `runs/mended_rtl.rst`
+(the run column names each; `runs/README.rst` gives each run's commit).
+SRAM power and timing rest on the kit's typical-only SRAM models, so
+figures that include them are estimates.
 
 | target | specification | A0 | A1 | run |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 740.7 ps | slice +22.0 ps, gather +19.3 ps, top +8.9 ps; flat across the levels -0.4 ps on `scan_in[0]` (listed) | gather +19.8 ps, top +5.4 ps; flat -1.7 ps on the same path (listed) | rel-2: sign-off slack check, `make check-flat`, `make eco-checks` |
-| hold at SS and FF | met | slice +8.9 ps, gather +6.2 ps, top +5.3 ps; flat +4.7 ps | gather +6.2 ps, top +5.3 ps; flat +4.7 ps | rel-2 |
-| register-port clock | 200 MHz, asynchronous | crossings synchronized or qualified and bounded by one core period | as A0 | rel-2 (crossings) |
-| scan shift | 100 MHz, 8 chains a partition, 9 at the top | every chain shifts with the right length and inversion at every level | as A0, with the spare flops on their chains | rel-2, `make check-scan`, `make eco-checks` |
-| insertion delay and skew | at most 640 ps, skew within 120 ps | 379.2 to 470.6 ps, skew 91.5 ps (SS); 216.1 to 267.1 ps, skew 51.0 ps (FF) | 379.2 to 470.7 ps, skew 91.5 ps (SS) | rel-2, `make check-clocks`, `make eco-checks` |
-| rate | one pair every 8 cycles at 16 lanes | 8.000 cycles a pair (16.000 at 8 lanes) | 8.000 cycles a pair (the bench with the A1 patch) | rel-2 (sign-off goals); bench workload at 8 lanes in CI |
-| latency, vector to first pixels | at most 20 cycles | 19 cycles | 19 cycles (the bench with the A1 patch) | rel-2 (sign-off goals) |
-| SLVT share | at most 25% of cells | final layouts: slice 7.5%, gather 14.4%, top 5.8% | top 5.8% | `scripts/check_vt.py` on rel-2's final DEFs |
-| utilization at start | 62% | slice 63.0% (listed), gather 62.0% | unchanged | rel-2, `make ci-checks` |
-| channels between partitions | at most 12 um | 11.97 um | unchanged | rel-2, `make ci-checks` |
-| routing layers | M6 in partitions, M7 at the top, M8 and M9 power | as specified | only routing above M1 changed | rel-2, `make ci-checks`; GDS XOR |
-| DRC, LVS, the router's check | no marker | every level passes all three | A1 gather and top pass | rel-2 |
-| A1 grant reserve | 60 ps of setup at SS on the priority's paths | met on every load of the priority with 17.0 ps over the reserve at the ECO's extraction of top-19 | the A1 layout meets setup by +5.4 ps overall | timing ECO log of top-19; rel-2 |
-| static IR drop | 0.5% in each partition, 2.0% at the top | slice 0.18%, gather 0.21%; top 1.93% (estimates) | gather 0.21%, top 1.93% (estimates) | rel-2 |
-| spare cells | 2 to 3% of cell area, every point within 20 um | slice 2.74%, gather 2.53%, every point within 17.2 and 8.3 um; top 2.49%, one point 21.1 um from a group (listed) | spares used: one flop, gates and two inverters at the top, gather's as in `eco/README.rst` | rel-2, `make ci-checks` |
-| cells | about 305,000 planned | 95,400 synthesized (4 x 11,525 + 26,334 + 23,021) at LANES 16 | no cell added | synthesis |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 740.7 ps | slice +26.1 ps, gather +21.1 ps, top +26.8 ps; flat across the levels +20.1 ps on `tw_valid` | gather +21.3 ps, top +24.5 ps (the flow's final report; no sign-off run); flat +20.2 ps | slice-so10, gather-so9, top-so2 (not signed off: levels); gather-a1-so4, the A1 top's final report; `make check-flat`, `make eco-checks` |
+| hold at SS and FF | met | slice +3.7 ps, gather +4.6 ps, top +13.0 ps; flat +6.8 ps | gather +4.6 ps, top +13.0 ps (final report); flat +6.8 ps | as above |
+| register-port clock | 200 MHz, asynchronous | crossings synchronized or qualified and bounded by one core period | as A0 | crossings check of each sign-off run |
+| scan shift | 100 MHz, 8 chains a partition, 9 at the top | every chain shifts with the right length and inversion at every level | as A0, with the spare flops on their chains | `make check-scan`, `make eco-checks` |
+| insertion delay and skew | at most 640 ps, skew within 120 ps | 396.9 to 473.6 ps, skew 76.7 ps (SS); 228.8 to 273.6 ps, skew 44.8 ps (FF) | the same figures | `make check-clocks`, `make eco-checks` |
+| rate | one pair every 8 cycles at 16 lanes | 8.000 cycles a pair (16.000 at 8 lanes) | 8.000 cycles a pair (the bench with the A1 patch) | sign-off bench figures; bench at 8 lanes in CI |
+| latency, vector to first pixels | at most 20 cycles | 19 cycles in the workload; at most 19 after pixel-port stalls of 19 to 26 cycles and in the refund trials | 19 cycles | sign-off bench figures; `+test=backpressure`, `+test=pacing` |
+| SLVT share | at most 25% of cells | slice 9.2%, gather 11.2%, top 1.7% (placed layouts) | as A0 | `make ci-checks` |
+| utilization at start | 62% | slice 63.0% (listed), gather and top pass | unchanged | `make ci-checks` |
+| channels between partitions | at most 12 um | 11.97 um | unchanged | `make ci-checks` |
+| routing layers | M6 in partitions, M7 at the top, M8 and M9 power | as specified | only routing above M1 changed | `make ci-checks`; GDS XOR |
+| DRC, LVS, the router's check | no marker | slice, gather and top pass all three | gather passes; the top's A1 sign-off was not run | sign-off runs |
+| static IR drop | 0.5% in each partition, 2.0% at the top | slice 0.23%, gather 0.18%; top 1.93% (estimates) | gather 0.18% (estimate); the top's A1 sign-off was not run | sign-off ir check |
+| spare cells | 2 to 3% of cell area, every point within 20 um | slice 2.73%, gather 2.54%, every point within 17.2 and 8.7 um; top 2.53%, one point 20.7 um from a group (listed) | spares used: one flop, gates and two inverters at the top, gather's as in `eco/README.rst` | `make ci-checks` |
+| cells | about 305,000 planned | about 95,400 synthesized (4 x 11,519 + 26,327 + 22,976) at LANES 16 | no cell added | synthesis |
 
 The design is much smaller than the plan's estimate. Nothing was added to
 reach the planned count, and nothing was cut; `doc/plan.rst` gives the
