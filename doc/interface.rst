@@ -244,8 +244,8 @@ with new sectors.
 
 Under full read load each slice takes a waiting write within 8 cycles, so
 the port accepts at an average of at least one write every 8 cycles to any
-one slice, with single gaps of up to 9 cycles, and one every 2 cycles when
-writes go to the four slices in turn. ``tw_ready`` is low while any slice's
+one slice, with single gaps of up to 9 cycles while every write goes to that
+slice, and one every 2 cycles when writes go to the four slices in turn. ``tw_ready`` is low while any slice's
 queue could overflow, so a writer that floods one slice slows the others.
 
 Vectors

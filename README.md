@@ -107,6 +107,17 @@ Weaknesses found and not mended:
   bench's sweep, not proved.
 - Mutants that survive the bench are listed with their reasoning in
   `doc/verification.rst`; some of that reasoning rests on runs only.
+- The bench's `hold_access` cases hold `reg_req` 3 to 9 cycles after
+  `reg_ack` for the write only, at every fourth delay, and do not check that
+  `reg_ack` returns after the reset while `reg_req` stays high.
+- A writer that mixes slices can see gaps of up to 11 cycles between two of
+  its writes to one slice (found by a cycle model of the write port); the
+  specification bounds single gaps at 9 only while every write goes to that
+  slice.
+- The hand-off SDC takes one reference pin for both corners, the one nearest
+  the mean at both together; sign-off picks its pin a corner at a time.
+- The register-port protocol model `beat_hub_a1` took 238 to 254 s of its
+  300 s limit on a loaded machine.
 
 ## Targets and results
 
