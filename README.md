@@ -116,7 +116,7 @@ Weaknesses found and not mended:
   slice.
 - The hand-off SDC takes one reference pin for both corners, the one nearest
   the mean at both together; sign-off picks its pin a corner at a time.
-- The register-port protocol model `beat_hub_a1` took 238 to 254 s of its
+- The protocol model run `beat_hub_a1` (`make model`) took 238 to 254 s of its
   300 s limit on a loaded machine.
 
 ## Targets and results
