@@ -217,3 +217,15 @@ netlists.
 
 The hand-off SDC generator (``make handoff``) was run and checked on an
 earlier development build of the same day, not on top-m10.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of ``0f43a84`` with an empty HOME passed in
+about 47 minutes, beside other runs: the bad-input cases, the sign-off
+groups at every level, the flow of every level to its final report (the
+top's figure for figure as top-m10), the equivalence proofs and their
+cases, the early sign-off runs, the own checks (failing only where
+``signoff/pending`` lists them) and the bench at 8 lanes. The commits after
+it change documents, records and ``signoff/pending`` rows that no CI check
+reads.
