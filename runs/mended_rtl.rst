@@ -227,5 +227,5 @@ groups at every level, the flow of every level to its final report (the
 top's figure for figure as top-m10), the equivalence proofs and their
 cases, the early sign-off runs, the own checks (failing only where
 ``signoff/pending`` lists them) and the bench at 8 lanes. The commits after
-it change documents, records and ``signoff/pending`` rows that no CI check
-reads.
+it change documents and records, the text of the spare row of
+``signoff/pending`` and the two flat-timing rows, which no CI check runs.
