@@ -1072,6 +1072,16 @@ are beside this file.
      - 28 edges
      - 0
      - 
+   * - slice-so11
+     - ``fcf6963``
+     - ``fhs_slice``
+     - sign-off: SIGNOFF PASS, 27 checks, lock compared, after top-so2
+     - +26.1
+     - 0
+     - +3.7
+     -
+     - 0
+     -
    * - top-so2
      - ``9c9f2ca``
      - ``fhs_top``

@@ -186,6 +186,12 @@ Each level in its default folder, with ``--record``; the lock was compared.
      - +21.3 ps
      - +4.6 ps
      - 19 nets rerouted (goal 20), one unconnected tie counted removed
+   * - slice-so11
+     - ``fhs_slice``, ``fcf6963``
+     - SIGNOFF PASS, 27 checks
+     - +26.1 ps
+     - +3.7 ps
+     - after top-so2, with the bench as on main
    * - top-so1
      - ``fhs_top`` (top-m7), ``d891681``
      - stopped in DRC after electrical failed

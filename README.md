@@ -33,7 +33,7 @@ folder, with the specification's lock compared:
 
 | configuration | run | verdict | setup at SS | hold at FF | notes |
 |---|---|---|---|---|---|
-| A0 `fhs_slice` | slice-so10 at `c4517a1` | SIGNOFF PASS, 27 checks | +26.1 ps | +3.7 ps | 68.7 mW, drop 0.23% (estimates); the slice is the same in A1 |
+| A0 `fhs_slice` | slice-so11 at `fcf6963` (slice-so10 at `c4517a1` before it) | SIGNOFF PASS, 27 checks | +26.1 ps | +3.7 ps | 68.7 mW, drop 0.23% (estimates); the slice is the same in A1 |
 | A0 `fhs_gather` | gather-so9 at `c4517a1` | SIGNOFF PASS, 27 checks | +21.1 ps | +4.6 ps | 30.6 mW, drop 0.18% (estimates) |
 | A0 `fhs_top` | top-so2 at `9c9f2ca` | SIGNOFF FAIL: 28 checks pass, levels fails: slice-so10's bench read `rtl/fhs_reg_port.v` before a comment-only change to it (`8269e1d`) | +26.8 ps | +13.0 ps | 319.3 mW, drop 1.93% (estimates); DRC, LVS and routing pass; not signed off |
 | A1 `fhs_gather_a1` | gather-a1-so4 at `bc36811` | SIGNOFF PASS, 29 checks | +21.3 ps | +4.6 ps | 19 nets rerouted (goal 20), none added, moved or resized |
@@ -44,9 +44,10 @@ the wider `hold_access` sweep, which came after them; top-so2 ran the bench
 as it is on main. The top's layout is top-m10, built at `9c9f2ca`; commit
 `0f43a84` only drops a gate on the global route's short edges that wrote
 nothing into the database, and the clean build of that commit gave the same
-final report figure for figure. Open: the slice's sign-off again on main,
-then the top's and the top's A1 (`make signoff` runs all of them in
-order).
+final report figure for figure. The slice was signed off again on main
+after top-so2 (slice-so11, with the bench as it is now). Open: the top's
+sign-off again, which reads slice-so11, and the top's A1 (`make signoff`
+runs every level in order).
 
 The own checks across the levels on the same layouts: clocks pass (SS 396.9 to 473.6 ps, skew 76.7 ps; FF
 228.8 to 273.6 ps, skew 44.8 ps); flat timing across the levels passes
