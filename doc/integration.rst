@@ -200,7 +200,7 @@ and VSS alternate along every row and every column.
        pins (estimate, typical-only SRAM models)
      - 1.88% on VDD (13.1 mV) and 1.93% on VSS (13.5 mV), both at gather,
        at 0.7 V with the partitions' own powers (68.69 mW a slice, 30.61 mW
-       for gather; sign-off run top-so2)
+       for gather; sign-off run top-so9)
 
 The block needs micro-bumps at 40 um or finer. The pitch and the array
 follow the floorplan, so a resized partition moves them; the figures above
@@ -287,8 +287,8 @@ A1's top also drives gather's status output, which A0 held low, on to the
 register file through two spare inverters of the top that split its 108 um
 wire. Both A1 routes hold every other wire, so that below M2 only the
 change's nets move; the cells and M1 are A0's. Both A1 layouts meet timing
-(the top +24.5 ps setup at SS and +13.0 ps hold at FF in the flow's final
-report, gather +21.3 ps and +4.6 ps in its sign-off), since A0's timing ECO
+(the top +24.5 ps setup at SS and +13.0 ps hold at FF, gather +21.3 ps and
++4.6 ps, in their sign-off runs), since A0's timing ECO
 times the paths that A1 opens (``runs/a1_timing.rst``).
 
 The hand-off views of both revisions have the same names, pins and

@@ -160,8 +160,9 @@ Coverage and mutants
 
 Sign-off's function groups pass at every level: 100% of lines and branches,
 and the mutant bars (85% of 30 over all modules, 70% of 20 in control
-logic). The figures are from the whole sign-off run rel-2 of ``dc8c6fa``
-(``runs/release_signoff.rst``).
+logic). The figures are from the last sign-off run of each level on the
+current RTL: slice-so11, gather-so9, top-so9 and gather-a1-so5
+(``runs/mended_rtl.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -175,9 +176,9 @@ logic). The figures are from the whole sign-off run rel-2 of ``dc8c6fa``
    * - ``fhs_slice``
      - 30 of 30
      - 18 of 20 (one more drawn is equivalent)
-   * - ``fhs_gather``
-     - 28 of 30 (one more drawn is equivalent)
-     - 20 of 20 (one more drawn is equivalent)
+   * - ``fhs_gather``, A0 and A1
+     - 27 of 30 (one more drawn is equivalent)
+     - 19 of 20 (one more drawn is equivalent)
 
 The survivors cannot be seen at ``fhs_top``'s ports under any legal input.
 This rests on reasoning from the RTL and on every run, not on a proof.
@@ -238,10 +239,13 @@ This rests on reasoning from the RTL and on every run, not on a proof.
   read is used. Each of the three was planted and passes all twelve runs.
   The same claim of bank 0 fires on a straddle from tile row 7, and 11 of
   the 12 runs catch it, ``formats`` among them because it places the lower
-  tile away from the tile above. The top's run drew the same kind of
-  mutant in ``u_slice3.u_banks.row_owned`` (survivor 104 of rel-2); which
-  bank and row it hits was not read, so this reasoning covers it only if
-  it is again the upper row's claim of bank 1, 2 or 3.
+  tile away from the tile above.
+* top, the second-sector term of one bank's claim stuck at 1 in
+  ``u_slice3.u_banks.row_owned`` (survivor 104 of rel-2 and of top-so9):
+  the row then claims that bank on every hit, whatever its sector count.
+  Which bank and row it hits was not read from the mutated netlist, and no
+  reasoning here shows that the extra claim is never seen at the ports; it
+  is listed as a survivor without an argument.
 * slice and top, a clock gate's test enable stuck at 0: ``scan_en`` and
   ``test_mode`` are 0 in normal operation, so the gate's test pin is 0 either
   way. Scan shift through the gates is covered by the scan-shift check.
