@@ -1032,7 +1032,7 @@ are beside this file.
      - 28 edges
      - 0
      - 
-   * - top-so1
+   * - top-so7
      - ``d891681``
      - ``fhs_top``
      - sign-off, stopped in DRC: electrical failed (two loads at 336.5 and 332.6 ps against 320 ps), every other finished check passed
@@ -1075,14 +1075,14 @@ are beside this file.
    * - slice-so11
      - ``fcf6963``
      - ``fhs_slice``
-     - sign-off: SIGNOFF PASS, 27 checks, lock compared, after top-so2
+     - sign-off: SIGNOFF PASS, 27 checks, lock compared, after top-so8
      - +26.1
      - 0
      - +3.7
      -
      - 0
      -
-   * - top-so2
+   * - top-so8
      - ``9c9f2ca``
      - ``fhs_top``
      - sign-off: SIGNOFF FAIL, 28 checks pass; levels fails, since slice-so10 predates a comment-only change of ``rtl/fhs_reg_port.v`` that its bench reads
@@ -1092,14 +1092,64 @@ are beside this file.
      -
      - 0
      - 5,545
+   * - top-so9
+     - ``c821648``
+     - ``fhs_top``
+     - sign-off: SIGNOFF PASS, 29 checks, lock compared; layout top-m10 (DEF of the same MD5)
+     - +26.8
+     - 0
+     - +13.0
+     -
+     - 0
+     - 5,545
+   * - top-a1-so2
+     - ``c821648``
+     - ``fhs_top_a1``
+     - sign-off, stopped: frozen failed on an except name (``_10606_``) that matches no change
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-a1-so3
+     - ``8e455fc``
+     - ``fhs_top_a1``
+     - sign-off: SIGNOFF FAIL, 29 checks pass; levels fails, since gather-a1-so4 predates the comment-only change of ``rtl/fhs_reg_port.v``
+     - +24.5
+     - 0
+     - +13.0
+     -
+     - 0
+     -
+   * - gather-a1-so5
+     - ``8e455fc``
+     - ``fhs_gather_a1``
+     - sign-off: SIGNOFF PASS, 29 checks, lock compared
+     - +21.3
+     - 0
+     - +4.6
+     -
+     - 0
+     -
+   * - top-a1-so4
+     - ``8e455fc``
+     - ``fhs_top_a1``
+     - sign-off: SIGNOFF PASS, 30 checks, lock compared
+     - +24.5
+     - 0
+     - +13.0
+     -
+     - 0
+     -
 
 top-4's flat timing across the levels misses by 10.3 ps at the slow corner,
 and the flow's final report, which loads both corners in one session, shows
 -2.2 ps of hold. The gather-2 miss of 3.4 ps is the flow's own estimate after the final
 stage; at global route it reads +13.8 ps and sign-off's extraction +32 ps on
 the same layout. ``signoff.csv`` holds the figures of the last whole
-sign-off run of each level, written with ``--record``; the top's is top-so6's and
-gather's A1 gather-a1-so2's.
+sign-off run of each level, written with ``--record``: slice-so11,
+gather-so9, top-so9, gather-a1-so5 and top-a1-so4.
 
 The final report now times the final layout as sign-off does, in OpenROAD
 with OpenRCX parasitics and one session a mode and corner

@@ -147,7 +147,7 @@ The timing ECO's first route had come back in two runs with the same
 tile-write net of the east arm at 63 fF on a BUFx2 (-56.7 ps): the nets
 that the ECO routes anew cross the middle channel's west arm, whose 28 short
 edges lie beside the M7 strap at 104.68 um, and with the other wires free
-the router moved wires beside them. top-so1 signed off top-m7 and stopped in
+the router moved wires beside them. top-so7 signed off top-m7 and stopped in
 DRC after the electrical check failed on two loads at 336.5 and 332.6 ps
 (320 ps allowed) on nets that the ECO had routed; every other check that had
 finished passed.
@@ -191,25 +191,82 @@ Each level in its default folder, with ``--record``; the lock was compared.
      - SIGNOFF PASS, 27 checks
      - +26.1 ps
      - +3.7 ps
-     - after top-so2, with the bench as on main
-   * - top-so1
+     - after top-so8, with the bench as on main
+   * - top-so7
      - ``fhs_top`` (top-m7), ``d891681``
      - stopped in DRC after electrical failed
      -
      -
      - slew 336.5 and 332.6 ps against 320 ps on two loads
-   * - top-so2
+   * - top-so8
      - ``fhs_top`` (top-m10), ``9c9f2ca``
      - SIGNOFF FAIL: 28 checks pass, levels fails: slice-so10's bench read ``rtl/fhs_reg_port.v`` before a comment-only change to it (``8269e1d``)
      - +26.8 ps
      - +13.0 ps
      - 319.3 mW, drop 1.93% (estimates); DRC, LVS and routing pass; not signed off
+   * - top-so9
+     - ``fhs_top`` (top-m10), ``c821648``
+     - SIGNOFF PASS, 29 checks
+     - +26.8 ps
+     - +13.0 ps
+     - 319.3 mW, drop 1.93% (estimates); levels reads slice-so11 and
+       gather-so9; DRC took 77 minutes of the run
+   * - top-a1-so2
+     - ``fhs_top_a1``, ``c821648``
+     - stopped after frozen failed
+     -
+     -
+     - the except list named gather's status net ``_10606_``, in which the
+       check found no change; the other checks that had finished passed
+   * - top-a1-so3
+     - ``fhs_top_a1``, ``8e455fc``
+     - SIGNOFF FAIL: 29 checks pass, levels fails: gather-a1-so4's bench
+       read ``rtl/fhs_reg_port.v`` before its comment-only change
+       (``8269e1d``)
+     - +24.5 ps
+     - +13.0 ps
+     - 319.3 mW, drop 1.93% (estimates); 15 nets rerouted (goal 20), two
+       unconnected ties counted removed, none added, moved or resized;
+       frozen, DRC, LVS and routing pass; not signed off
+   * - gather-a1-so5
+     - ``fhs_gather_a1``, ``8e455fc``
+     - SIGNOFF PASS, 29 checks
+     - +21.3 ps
+     - +4.6 ps
+     - 19 nets rerouted (goal 20), one unconnected tie counted removed;
+       with the bench as on main
+   * - top-a1-so4
+     - ``fhs_top_a1``, ``8e455fc``
+     - SIGNOFF PASS, 30 checks
+     - +24.5 ps
+     - +13.0 ps
+     - 319.3 mW, drop 1.93% (estimates); 15 nets rerouted (goal 20), two
+       unconnected ties counted removed, none added, moved or resized;
+       levels reads slice-so11 and gather-a1-so5
 
-The top's A1 sign-off was not run in this session. slice-so10 and
-gather-so9 ran the bench before the refund trials and the wider
-``hold_access`` sweep were added; top-so2 ran the bench as on main.
+slice-so10 and gather-so9 ran the bench before the refund trials and the
+wider ``hold_access`` sweep were added; slice-so11, top-so8 and later runs
+ran the bench as on main.
 
-Own checks on top-m10 and its A1: on the A0 layouts, CLOCKS PASS (SS 396.9 to 473.6 ps, skew 76.7 ps;
+Sign-off command, as printed at the end of each passing run::
+
+    SIGNOFF PASS fhs_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS fhs_gather: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS fhs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS fhs_gather_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fhs_top_a1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The top's rebuild at ``c821648`` ran every stage of its flow again (13
+minutes at 4 threads) and gave a DEF of the same MD5 as the clean build of
+``0f43a84`` (``c1d1d38c``); the A1 ECO on it gave a DEF and a final report
+identical to those built on top-m10 (``be08606c``). The slice's and
+gather's layouts were not rebuilt; only their abstracts and timing views
+were written again, and the top's synthesis inputs, which hold their MD5,
+were unchanged.
+
+Own checks on top-m10 and its A1 (``make check-clocks check-flat
+check-scan`` and ``make eco-checks`` run again at ``8e455fc`` gave the same
+figures): on the A0 layouts, CLOCKS PASS (SS 396.9 to 473.6 ps, skew 76.7 ps;
 FF 228.8 to 273.6 ps, skew 44.8 ps), FLAT TIMING PASS (+20.1 ps setup at
 SS on ``tw_valid``, +6.8 ps hold at FF), SCAN PASS at every level, the
 floorplan, SLVT and spare checks pass but for the slice's start (63.0%) and
@@ -221,8 +278,13 @@ figures), FLAT TIMING PASS (gather +29.8 ps, top +20.2 ps setup at SS;
 +6.8 ps hold at FF) and SCAN PASS, and the bench's respin run on the A1
 netlists.
 
-The hand-off SDC generator (``make handoff``) was run and checked on an
-earlier development build of the same day, not on top-m10.
+``make handoff REV=A0``, ``make handoff-sdc-cases`` and ``make handoff
+REV=A1`` at ``c821648`` on these layouts: each level's hand-off SDC of each
+mode, read alone on the level's netlist and parasitics, gave the flow SDC's
+slack at every port (slice 841 ports, gather 1,471, top 2,229; HANDOFF SDC
+PASS twelve times), and the generator failed on a level without a layout
+and on a clock reference that reaches no register, and the check on a
+budget 10 ps over the flow's, as they must.
 
 Continuous integration
 ----------------------
