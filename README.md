@@ -25,36 +25,38 @@ master that had lowered its request; gather's pacing let a backward vector
 miss the 20-cycle latency just after a pixel-port stall; and the hand-off SDC
 sourced the sign-off command's helper. Every level was laid out anew from
 that RTL (`runs/mended_rtl.rst`), with the flow changes that the new
-placement needed. The slice, gather and gather's A1 are signed off; the top
-is not: its sign-off passed 28 checks and failed one, levels, which found the
-slice's run older than a comment-only change of the register port's RTL
-that the slice's bench also reads. Sign-off, each level in its default
-folder, with the specification's lock compared:
+placement needed. Every level of A0 and A1 is signed off. Sign-off, each
+level in its default folder, with the specification's lock compared:
 
 | configuration | run | verdict | setup at SS | hold at FF | notes |
 |---|---|---|---|---|---|
-| A0 `fhs_slice` | slice-so11 at `fcf6963` (slice-so10 at `c4517a1` before it) | SIGNOFF PASS, 27 checks | +26.1 ps | +3.7 ps | 68.7 mW, drop 0.23% (estimates); the slice is the same in A1 |
+| A0 `fhs_slice` | slice-so11 at `fcf6963` | SIGNOFF PASS, 27 checks | +26.1 ps | +3.7 ps | 68.7 mW, drop 0.23% (estimates); the slice is the same in A1 |
 | A0 `fhs_gather` | gather-so9 at `c4517a1` | SIGNOFF PASS, 27 checks | +21.1 ps | +4.6 ps | 30.6 mW, drop 0.18% (estimates) |
-| A0 `fhs_top` | top-so2 at `9c9f2ca` | SIGNOFF FAIL: 28 checks pass, levels fails: slice-so10's bench read `rtl/fhs_reg_port.v` before a comment-only change to it (`8269e1d`) | +26.8 ps | +13.0 ps | 319.3 mW, drop 1.93% (estimates); DRC, LVS and routing pass; not signed off |
-| A1 `fhs_gather_a1` | gather-a1-so4 at `bc36811` | SIGNOFF PASS, 29 checks | +21.3 ps | +4.6 ps | 19 nets rerouted (goal 20), none added, moved or resized |
-| A1 `fhs_top_a1` | not run | open | +24.5 ps (the flow's final report) | +13.0 ps (the flow's final report) | the whole sign-off run did not fit this session; the A1 layout, its own checks and its XOR are done (below) |
+| A0 `fhs_top` | top-so9 at `c821648` | SIGNOFF PASS, 29 checks | +26.8 ps | +13.0 ps | 319.3 mW, drop 1.93% (estimates); levels reads slice-so11 and gather-so9 |
+| A1 `fhs_gather_a1` | gather-a1-so5 at `8e455fc` | SIGNOFF PASS, 29 checks | +21.3 ps | +4.6 ps | 19 nets rerouted (goal 20), none added, moved or resized |
+| A1 `fhs_top_a1` | top-a1-so4 at `8e455fc` | SIGNOFF PASS, 30 checks | +24.5 ps | +13.0 ps | 319.3 mW, drop 1.93% (estimates); 15 nets rerouted (goal 20), none added, moved or resized; levels reads slice-so11 and gather-a1-so5 |
 
-The bench that slice-so10 and gather-so9 ran lacked the refund trials and
-the wider `hold_access` sweep, which came after them; top-so2 ran the bench
-as it is on main. The top's layout is top-m10, built at `9c9f2ca`; commit
-`0f43a84` only drops a gate on the global route's short edges that wrote
-nothing into the database, and the clean build of that commit gave the same
-final report figure for figure. The slice was signed off again on main
-after top-so2 (slice-so11, with the bench as it is now). Open: the top's
-sign-off again, which reads slice-so11, and the top's A1 (`make signoff`
-runs every level in order).
+The layouts are those of `runs/mended_rtl.rst`: the top's is top-m10, built
+at `9c9f2ca`. The top's flow, run again at `c821648`, gave a DEF of the
+same MD5 as the clean build of `0f43a84` (`c1d1d38c`), and its A1 one of
+the same MD5 as the A1 built on top-m10 (`be08606c`). The
+commits after `9c9f2ca` change documents, records, one comment of
+`rtl/fhs_reg_port.v`, a gate of the global route that wrote nothing into
+the database, and the A1 top's sign-off configuration. slice-so11, top-so9
+and both A1 runs (with the A1 bench patch) ran the bench as it is on main;
+gather-so9 ran it before the refund trials and the wider `hold_access`
+sweep were added. gather-a1-so4 had passed too, but the top's A1 sign-off
+found it older than the comment-only change of the register port
+(top-a1-so3, which failed on levels alone); gather-a1-so5 replaced it.
 
-The own checks across the levels on the same layouts: clocks pass (SS 396.9 to 473.6 ps, skew 76.7 ps; FF
-228.8 to 273.6 ps, skew 44.8 ps); flat timing across the levels passes
-(+20.1 ps setup at SS on `tw_valid`, +6.8 ps hold at FF), where v1.0 missed
-by 0.4 ps on `scan_in[0]`; scan shift passes at every level; the floorplan,
-SLVT and spare checks pass but for the two rows below (`make check-clocks`,
-`make check-flat`, `make check-scan`, `make ci-checks`).
+The own checks across the levels on the same layouts: clocks pass (SS
+396.9 to 473.6 ps, skew 76.7 ps; FF 228.8 to 273.6 ps, skew 44.8 ps); flat
+timing across the levels passes (+20.1 ps setup at SS on `tw_valid`, +6.8
+ps hold at FF), where v1.0 missed by 0.4 ps on `scan_in[0]`; scan shift
+passes at every level (`make check-clocks`, `make check-flat`, `make
+check-scan`, run again at `8e455fc`); the floorplan, SLVT and spare checks
+pass but for the two rows below (`make ci-checks`, last run in the CI of
+`c821648`).
 
 Listed in `signoff/pending`, each with its figure and cause:
 
@@ -73,9 +75,11 @@ eco-equiv eco-xor eco-xor-cases eco-checks eco-bench`). `make handoff REV=A0` an
 each revision's GDS, LEF, Liberty per corner, netlist and SPEF, and write
 each level's SDC for each mode with the budgets' reference written out as a
 register clock pin, so that it loads without the sign-off command's helper
-(`doc/integration.rst`, Timing budgets at the ports); the generator and its
-slack comparison were run on an earlier development build of this
-session, not on the layouts above.
+(`doc/integration.rst`, Timing budgets at the ports). On the layouts above,
+at `c821648`, each of the twelve hand-off SDCs (three levels, two modes,
+A0 and A1) loaded alone and gave the flow SDC's slack at every port
+(HANDOFF SDC PASS, 841, 1,471 and 2,229 ports), and the generator's bad
+inputs failed as they must (`make handoff-sdc-cases`, on A0's slice).
 
 RTL freeze: commit `c945bc1` (the variable-rate tile format of the slice and
 the tile-write port's input register), lifted from `6e34351` for that
@@ -107,7 +111,10 @@ Weaknesses found and not mended:
   Its derivation is in `rtl/fhs_gather_pacer.v` and is checked by the
   bench's sweep, not proved.
 - Mutants that survive the bench are listed with their reasoning in
-  `doc/verification.rst`; some of that reasoning rests on runs only.
+  `doc/verification.rst`; some of that reasoning rests on runs only, and
+  the top's survivor in a slice's bank claim (`u_slice3.u_banks.row_owned`,
+  drawn in v1.0's release run and again in top-so9) has no argument and no
+  test that kills it.
 - The bench's `hold_access` cases hold `reg_req` 3 to 9 cycles after
   `reg_ack` for the write only, at every fourth delay, and do not check that
   `reg_ack` returns after the reset while `reg_req` stays high.
@@ -129,8 +136,8 @@ figures that include them are estimates.
 
 | target | specification | A0 | A1 | run |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 740.7 ps | slice +26.1 ps, gather +21.1 ps, top +26.8 ps; flat across the levels +20.1 ps on `tw_valid` | gather +21.3 ps, top +24.5 ps (the flow's final report; no sign-off run); flat +20.2 ps | slice-so10, gather-so9, top-so2 (not signed off: levels); gather-a1-so4, the A1 top's final report; `make check-flat`, `make eco-checks` |
-| hold at SS and FF | met | slice +3.7 ps, gather +4.6 ps, top +13.0 ps; flat +6.8 ps | gather +4.6 ps, top +13.0 ps (final report); flat +6.8 ps | as above |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 740.7 ps | slice +26.1 ps, gather +21.1 ps, top +26.8 ps; flat across the levels +20.1 ps on `tw_valid` | gather +21.3 ps, top +24.5 ps; flat +20.2 ps | slice-so11, gather-so9, top-so9; gather-a1-so5, top-a1-so4; `make check-flat`, `make eco-checks` |
+| hold at SS and FF | met | slice +3.7 ps, gather +4.6 ps, top +13.0 ps; flat +6.8 ps | gather +4.6 ps, top +13.0 ps; flat +6.8 ps | as above |
 | register-port clock | 200 MHz, asynchronous | crossings synchronized or qualified and bounded by one core period | as A0 | crossings check of each sign-off run |
 | scan shift | 100 MHz, 8 chains a partition, 9 at the top | every chain shifts with the right length and inversion at every level | as A0, with the spare flops on their chains | `make check-scan`, `make eco-checks` |
 | insertion delay and skew | at most 640 ps, skew within 120 ps | 396.9 to 473.6 ps, skew 76.7 ps (SS); 228.8 to 273.6 ps, skew 44.8 ps (FF) | the same figures | `make check-clocks`, `make eco-checks` |
@@ -140,8 +147,8 @@ figures that include them are estimates.
 | utilization at start | 62% | slice 63.0% (listed), gather and top pass | unchanged | `make ci-checks` |
 | channels between partitions | at most 12 um | 11.97 um | unchanged | `make ci-checks` |
 | routing layers | M6 in partitions, M7 at the top, M8 and M9 power | as specified | only routing above M1 changed | `make ci-checks`; GDS XOR |
-| DRC, LVS, the router's check | no marker | slice, gather and top pass all three | gather passes; the top's A1 sign-off was not run | sign-off runs |
-| static IR drop | 0.5% in each partition, 2.0% at the top | slice 0.23%, gather 0.18%; top 1.93% (estimates) | gather 0.18% (estimate); the top's A1 sign-off was not run | sign-off ir check |
+| DRC, LVS, the router's check | no marker | slice, gather and top pass all three | gather and top pass all three | sign-off runs |
+| static IR drop | 0.5% in each partition, 2.0% at the top | slice 0.23%, gather 0.18%; top 1.93% (estimates) | gather 0.18%, top 1.93% (estimates) | sign-off ir check |
 | spare cells | 2 to 3% of cell area, every point within 20 um | slice 2.73%, gather 2.54%, every point within 17.2 and 8.7 um; top 2.53%, one point 20.7 um from a group (listed) | spares used: one flop, gates and two inverters at the top, gather's as in `eco/README.rst` | `make ci-checks` |
 | cells | about 305,000 planned | about 95,400 synthesized (4 x 11,519 + 26,327 + 22,976) at LANES 16 | no cell added | synthesis |
 
