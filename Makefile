@@ -164,9 +164,12 @@ $(B)/cts.done: $(B)/cts.in
 # ROUTING
 # The top mends its last setup and hold misses after detailed routing, in a
 # session of the slow corner and then one of the fast corner.
+# A level above the partitions adds their metal in the pin cutouts before
+# global routing, so their lists of it are inputs of its routing.
 TIMING_ECO_LEVELS := fhs_top
+GRT_PARTITION_METAL = $(if $(SYNTH_BLACKBOXES),$(call partition_view,_cutout_metal.txt))
 $(B)/grt.in: $(B)/cts.done FORCE
-	$(call stamp,$(B)/cts.in $(call STAGE_MK,route) $(if $(filter $(LEVEL),$(TIMING_ECO_LEVELS)),$(COMMON)/timing_eco.tcl),)
+	$(call stamp,$(B)/cts.in $(call STAGE_MK,route) $(if $(filter $(LEVEL),$(TIMING_ECO_LEVELS)),$(COMMON)/timing_eco.tcl) $(GRT_PARTITION_METAL),)
 
 $(B)/grt.done: $(B)/grt.in
 	$(ORFS) do-5_1_grt

@@ -32,11 +32,67 @@ proc subtract { a b } {
   return $parts
 }
 
+# END-TO-END SPACING
+# The technology LEF's end-to-end spacing of each routing layer (ENDTOEND of
+# its LEF58_SPACING end-of-line rule), read from the file, in database units.
+proc end_to_end_spacings { lef_file } {
+  set stream [open $lef_file]
+  set text [read $stream]
+  close $stream
+  set spacings [dict create]
+  foreach {all name body} [regexp -all -inline {\nLAYER (\S+)\n(.*?)\nEND \1\M} $text] {
+    if { [regexp {ENDTOEND ([0-9.]+)} $body -> value] } {
+      dict set spacings $name [ord::microns_to_dbu $value]
+    }
+  }
+  return $spacings
+}
+set end_to_end [end_to_end_spacings $::env(TECH_LEF)]
+
+# The level's other nets may end their wires on a pin's track just past the
+# kit's end-to-end spacing from the pin's inner end, which is legal within
+# the level. The level above sees a blockage only from the cutout's edge, as
+# a long edge 2 x spacing past the pin end, and the router then lets a wire
+# or a via's enclosure on the pin overrun the pin end by up to that edge's
+# spacing, closer to the level's metal than the deck's horizontal spacing
+# (M4.S.2, 40 nm: a VIA45 enclosure 13 nm past a slice pin, 38 nm from the
+# slice's via beyond it). A stub blockage of the pin's width on the pin's
+# track, from the end-to-end spacing past each inner pin end to the
+# cutout's edge, is an end of line to the router: it holds the level
+# above's metal on that track to the pin end, as the level's own metal
+# was held. Its far end meets the cutout's edge.
+proc end_stubs { layer box cut } {
+  lassign $box x1 y1 x2 y2
+  lassign $cut cx1 cy1 cx2 cy2
+  if { ![dict exists $::end_to_end [$layer getName]] } {
+    return {}
+  }
+  set space [dict get $::end_to_end [$layer getName]]
+  set stubs {}
+  if { [$layer getDirection] == "HORIZONTAL" } {
+    if { $x1 > [$::die xMin] } { lappend stubs [list $cx1 $y1 [expr { $x1 - $space }] $y2] }
+    if { $x2 < [$::die xMax] } { lappend stubs [list [expr { $x2 + $space }] $y1 $cx2 $y2] }
+  } else {
+    if { $y1 > [$::die yMin] } { lappend stubs [list $x1 $cy1 $x2 [expr { $y1 - $space }]] }
+    if { $y2 < [$::die yMax] } { lappend stubs [list $x1 [expr { $y2 + $space }] $x2 $cy2] }
+  }
+  set kept {}
+  foreach stub $stubs {
+    lassign $stub sx1 sy1 sx2 sy2
+    if { $sx1 >= $sx2 || $sy1 >= $sy2 } {
+      utl::error FLW 925 "the [$layer getName] cutout round a pin at [rect_text $box] ends within the end-to-end spacing"
+    }
+    lappend kept $stub
+  }
+  return $kept
+}
+
 # PIN SHAPES
 set pin_text ""
 set cutouts [dict create]
 set pin_cutouts [dict create]
 set own_cutouts [dict create]
+set end_stubs [dict create]
 foreach bterm [$block getBTerms] {
   set shapes {}
   foreach bpin [$bterm getBPins] {
@@ -80,6 +136,11 @@ foreach bterm [$block getBTerms] {
     dict lappend cutouts [$layer getName] $cut
     dict lappend pin_cutouts [$layer getName] [list $net $cut]
     dict lappend own_cutouts "$net,[$layer getName]" $cut
+    if { $use != "POWER" && $use != "GROUND" } {
+      foreach stub [end_stubs $layer $box $cut] {
+        dict lappend end_stubs [$layer getName] $stub
+      }
+    }
   }
   append pin_text "    END\n"
   append pin_text "  END [$bterm getName]\n"
@@ -290,6 +351,16 @@ foreach layer [$tech getLayers] {
     }
   }
 }
+
+# The stubs past the pin ends join the level's metal in the cutouts.
+set stub_count 0
+dict for {layer_name boxes} $end_stubs {
+  foreach box $boxes {
+    dict lappend cutout_metal $layer_name $box
+    incr stub_count
+  }
+}
+utl::info FLW 926 "$stub_count stubs past the pins' inner ends stay blocked"
 
 # The level's metal in the cutouts, by layer, and as a list of boxes
 set metal_text ""
