@@ -15,7 +15,8 @@ XCHECK_SCAN_LEVELS = $(XCHECK_PARTITIONS) $(if $(xcheck_top_routed),fhs_top)
 XCHECK_TOP_LEFS := --lef build/fhs_slice/fhs_slice.lef --lef build/fhs_gather/fhs_gather.lef
 xcheck_view_files = $(foreach level,$(1),$(XCHECK_VIEWS)/$(level).v $(XCHECK_VIEWS)/$(level).spef)
 
-.PHONY: check-clocks check-flat check-scan check-clocks-cases check-flat-cases check-scan-cases xcheck-views
+.PHONY: check-clocks check-flat check-scan check-clocks-cases check-flat-cases check-scan-cases xcheck-views \
+	check-line-ends
 
 # VIEWS
 # $(call xcheck_views,LEVEL,EXTRA OPTIONS)
@@ -80,3 +81,16 @@ check-scan-cases:
 			--netlist $(XCHECK_CASES)/xcheck_scan/xcheck_scan_part.v --out $(XCHECK_OUT)/cases/scan)
 	$(call xcheck_must_fail,scan of a missing netlist,\
 		scripts/scan_shift/scan_shift.py --level fhs_slice --netlist $(XCHECK_CASES)/missing.v --out $(XCHECK_OUT)/cases/scan_missing)
+
+# LINE ENDS
+# Gaps at line ends on every routing layer of each level's final GDS, over
+# the whole die (scripts/check_line_ends.py). The partitions route up to M6,
+# the top up to M7.
+LINE_END_LAYERS_fhs_slice := M2 M3 M4 M5 M6
+LINE_END_LAYERS_fhs_gather := M2 M3 M4 M5 M6
+LINE_END_LAYERS_fhs_top := M2 M3 M4 M5 M6 M7
+# $(call line_ends,LEVEL,GDS)
+line_ends = python3 scripts/check_line_ends.py --gds $(2) --layers $(LINE_END_LAYERS_$(1))
+
+check-line-ends:
+	@status=0; $(foreach level,$(LEVELS),$(call line_ends,$(level),build/$(level)/final.gds) || status=1;) exit $$status

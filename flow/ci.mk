@@ -91,6 +91,7 @@ $(addprefix ci-checks-,$(CI_LEVELS)): ci-checks-%:
 		$(call CI_FLOORPLAN_SETTINGS,$*) --netlist build/$*/synth.v $(call CI_PARTITION_LEFS,$*))
 	$(call ci_own,vt-$*,python3 scripts/check_vt.py --def $(call ci_placed,$*) $(call CI_PARTITION_LEFS,$*))
 	$(call ci_own,spares-$*,python3 scripts/check_spares.py --def $(call ci_placed,$*) $(call CI_PARTITION_LEFS,$*))
+	$(call ci_own,line-ends-$*,$(call line_ends,$*,build/$*/final.gds))
 
 # BAD INPUTS
 # Each own check must fail on its bad input, and on a missing or unreadable file.
@@ -121,5 +122,16 @@ check-cases:
 		python3 scripts/check_flow.py --report $(CASES)/flow_clean.rpt --drc $(CASES)/flow_router_violation.rpt)
 	$(call ci_must_fail,flow report that is missing,\
 		python3 scripts/check_flow.py --report $(CASES)/missing.rpt)
+	@mkdir -p $(CI_OUT)/cases
+	python3 $(CASES)/line_ends_case.py bad $(CI_OUT)/cases/line_ends_bad.gds
+	python3 $(CASES)/line_ends_case.py good $(CI_OUT)/cases/line_ends_good.gds
+	$(call ci_must_fail,line ends 38 nm apart on M4 and 29 nm on M3,\
+		python3 scripts/check_line_ends.py --gds $(CI_OUT)/cases/line_ends_bad.gds --layers M2 M3 M4 M5 M6)
+	$(call ci_must_fail,line ends of a missing GDS,\
+		python3 scripts/check_line_ends.py --gds $(CI_OUT)/cases/missing.gds --layers M4)
+	$(call ci_must_fail,line ends of a layer with no shapes,\
+		python3 scripts/check_line_ends.py --gds $(CI_OUT)/cases/line_ends_good.gds --layers M7)
+	@echo "--- line ends at the kit's gaps"
+	python3 scripts/check_line_ends.py --gds $(CI_OUT)/cases/line_ends_good.gds --layers M2 M3 M4 M5 M6
 	@echo "--- floorplan on a slice that meets every target"
 	python3 scripts/check_floorplan.py --level fhs_slice --def $(CASES)/floorplan_slice_good.def --settings $(CASES)/slice_settings_good.mk
