@@ -175,4 +175,6 @@ eco-checks:
 		if [ $$level = fhs_top ]; then netlists="$$netlists $(A1_VIEWS)/fhs_slice.v $(A1_VIEWS)/fhs_gather.v"; fi; \
 		scripts/scan_shift/scan_shift.py --level $$level $$(printf -- '--netlist %s ' $$netlists) \
 			--out $(A1)/xchecks/scan/$$level || status=1; \
-	done; exit $$status
+	done; \
+	$(foreach level,$(A1_LEVELS),$(call line_ends,$(level),$(A1)/$(level)/final.gds) || status=1;) \
+	exit $$status
