@@ -242,7 +242,10 @@ For each revision, A0 and A1, the block is handed over as:
      - the merged layout of ``fhs_top`` with its partitions and SRAM
        abstracts
    * - LEF
-     - the outline, pins and blockages of ``fhs_top``
+     - the outline, pins and blockages of ``fhs_top``: every routing layer
+       up to M7 is blocked but for a cutout round each pin (twice the
+       layer's spacing), with the block's metal of other nets inside the
+       cutouts
    * - Liberty
      - timing model of ``fhs_top`` at the slow and fast corners
    * - netlist
@@ -256,6 +259,19 @@ For each revision, A0 and A1, the block is handed over as:
 
 A1 differs from A0 only above M1, and a GDS XOR of the two shows no
 difference below V1.
+
+The block's own metal on a pin's track may start 40 nm past the pin's
+inner end, which the kit's end-to-end spacing allows, while the LEF's
+blockage starts only at the cutout's edge. A chip-level route must
+therefore not carry metal on a pin's track past the pin's inner end: the
+top's router, left to itself, put via enclosures up to 13 nm past the
+partitions' pins, one of them 38 nm from a slice's via (M4.S.2 asks
+40 nm). The top's flow holds its router to the pin ends with a blockage
+on each pin's track from the end-to-end spacing to the cutout's edge, a
+list that each partition's flow writes beside its abstract
+(``build/LEVEL/LEVEL_cutout_metal.txt``, rows marked ``stub``) and that no
+LEF carries, since inside the pin's end-of-line keep-out the router check
+marks such a blockage.
 
 Revision A1
 -----------

@@ -18,9 +18,10 @@ for those edges:
   M5, M7  40 nm between horizontal edges (M5.S.2, M7.S.2)
 
 Gaps on M2 and M3 whose shorter edge measures 24 to 36 nm are counted and
-shown with their least value, and are not judged: they are the sides of
-the supply grid's via landings (90 x 34 nm on M3), which stand 21 nm from
-the wire on the next track wherever a track passes them; neither the
+shown with their least value, and are not judged: on every layout of
+this design they are the 34 nm sides of the supply grid's via landings on
+M3 (90 nm wide in the partitions, 270 nm at the top), which stand 19 to
+21 nm from the wire on the next track wherever a track passes them; neither the
 technology LEF that the router reads nor the deck's implementation of
 M2.S.2 and M3.S.2 holds them, so they are a figure here, not a miss.
 

@@ -52,15 +52,16 @@ set end_to_end [end_to_end_spacings $::env(TECH_LEF)]
 # The level's other nets may end their wires on a pin's track just past the
 # kit's end-to-end spacing from the pin's inner end, which is legal within
 # the level. The level above sees a blockage only from the cutout's edge, as
-# a long edge 2 x spacing past the pin end, and the router then lets a wire
-# or a via's enclosure on the pin overrun the pin end by up to that edge's
-# spacing, closer to the level's metal than the deck's horizontal spacing
-# (M4.S.2, 40 nm: a VIA45 enclosure 13 nm past a slice pin, 38 nm from the
-# slice's via beyond it). A stub blockage of the pin's width on the pin's
-# track, from the end-to-end spacing past each inner pin end to the
-# cutout's edge, is an end of line to the router: it holds the level
-# above's metal on that track to the pin end, as the level's own metal
-# was held. Its far end meets the cutout's edge.
+# a long edge 2 x spacing past the pin end, and its router then let a wire
+# or a via's enclosure on a pin overrun the pin end by up to 13 nm (121 M4
+# and 22 M6 pins of top-m10), one of them 38 nm from the slice's via beyond
+# (M4.S.2 asks 40 nm). A stub of the pin's width on the pin's track, from
+# the end-to-end spacing past each inner pin end to the cutout's edge, is
+# an end of line to the router and holds the level above's metal on that
+# track to the pin end. The stubs stand for no metal, and in the abstract
+# they would sit inside the pin's end-of-line keep-out (48 nm on M4), which
+# the router check marks: they go into the list of metal that the level
+# above adds before it routes, marked "stub", and not into the abstract.
 proc end_stubs { layer box cut } {
   lassign $box x1 y1 x2 y2
   lassign $cut cx1 cy1 cx2 cy2
@@ -352,26 +353,38 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# The stubs past the pin ends join the level's metal in the cutouts.
-set stub_count 0
-dict for {layer_name boxes} $end_stubs {
-  foreach box $boxes {
-    dict lappend cutout_metal $layer_name $box
-    incr stub_count
-  }
-}
-utl::info FLW 926 "$stub_count stubs past the pins' inner ends stay blocked"
-
-# The level's metal in the cutouts, by layer, and as a list of boxes
+# The level's metal in the cutouts, by layer, for the abstract
 set metal_text ""
-set metal_list ""
 dict for {layer_name boxes} $cutout_metal {
   append metal_text "    LAYER $layer_name ;\n"
   foreach box $boxes {
     append metal_text "      [rect_text $box]\n"
-    append metal_list "$layer_name [lrange [rect_text $box] 1 4]\n"
   }
 }
+
+# The list that the level above adds before it routes: the same metal, and
+# after each layer's metal the stubs past that layer's pin ends.
+set listed [dict create]
+dict for {layer_name boxes} $cutout_metal {
+  foreach box $boxes {
+    dict lappend listed $layer_name [list $box ""]
+  }
+}
+set stub_count 0
+dict for {layer_name boxes} $end_stubs {
+  foreach box $boxes {
+    dict lappend listed $layer_name [list $box stub]
+    incr stub_count
+  }
+}
+set metal_list ""
+dict for {layer_name entries} $listed {
+  foreach entry $entries {
+    lassign $entry box kind
+    append metal_list [string trimright "$layer_name [lrange [rect_text $box] 1 4] $kind"]\n
+  }
+}
+utl::info FLW 926 "$stub_count stubs past the pins' inner ends listed for the level above"
 
 # WRITE
 # The full abstract, and where asked a placement view without the metal in
