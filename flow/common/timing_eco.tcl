@@ -201,7 +201,14 @@ proc eco_release {report reach} {
     lappend windows [list [expr {[ord::microns_to_dbu $x0] - $margin}] [expr {[ord::microns_to_dbu $y0] - $margin}] \
       [expr {[ord::microns_to_dbu $x1] + $margin}] [expr {[ord::microns_to_dbu $y1] + $margin}]]
   }
-  return [eco_nets_in $windows]
+  array set found [eco_nets_in $windows]
+  # and the nets that the report names, whose wires may only pass by: a
+  # register sized up on top-m11 shorted two held M2 wires of nets whose
+  # cells stood further away
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set found([string map {\\ ""} $name]) 1
+  }
+  return [array get found]
 }
 
 # SIZING
@@ -310,7 +317,11 @@ if { $eco_corner == "slow" } {
 # see more than the Liberty limit of slew (the top: 336 ps against 320 ps
 # on two loads of BUFx2 drivers). Each such net's driver takes a cell of
 # its kind and threshold with twice the drive or more, and its nets are
-# routed again, up to two rounds.
+# routed again, up to two rounds. A register driving such a net is sized up
+# too: on top-m11 two SDFHx1 drove their functional load and the next scan
+# input over wires that had come back long (458 ps at the load), which
+# sign-off failed. A faster clock-to-output can break hold on the scan
+# neighbour, which the session of the fast corner that follows mends.
 proc eco_slew_pins {} {
   with_output_to_variable text { report_check_types -max_slew -violators }
   set pins {}
@@ -363,7 +374,7 @@ if { $eco_corner == "slow" } {
         continue
       }
       set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-      if { $inst == "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isSequential] || $inst in $upsized } {
+      if { $inst == "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock] || $inst in $upsized } {
         continue
       }
       set master [eco_larger_master [[$inst getMaster] getName]]
