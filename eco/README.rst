@@ -69,8 +69,9 @@ Both scripts run on the current A0 with ``make eco-level``: gather's
 status change takes spare group ``spare_1_4`` for the bit, ``spare_1_0``
 for the NAND2 of the clamp flags and inverters of ``spare_1_2`` and
 ``spare_1_5`` that repeat the clamp net across the block, 19 nets in all.
-The top's change takes spare group ``spare_spine_upper_0`` for the
-arbitration, and two inverters of ``spare_spine_lower_0`` and
+The top's change takes spare group ``spare_hub`` for the arbitration
+(on top-m12; ``spare_spine_upper_0`` on top-m10, below), and two inverters
+of ``spare_spine_lower_0`` and
 ``spare_spine_lower_1`` that repeat gather's status output on the top's
 wire, 14 nets in all. No cell is added, moved or resized. The timing of the
 paths that A1 opens and how A0 keeps room for them is in
@@ -97,9 +98,12 @@ access to a pin with the wires held, the script writes the spare group's
 name and stops, and ``make eco-level`` runs it again without that group, at
 most four times.
 
-On the mended A0 the top's first try, in the hub group, found no access to
-the output of the group's NOR2 with the wires held; the second try takes
-``spare_spine_upper_0`` and routes with no violation. Gather's held route
+On the mended A0 as laid out in top-m10 the top's first try, in the hub
+group, found no access to the output of the group's NOR2 with the wires
+held, and the second try took ``spare_spine_upper_0``. On top-m12, whose
+wires round the hub differ, the first try in the hub group routes with no
+violation, so ``signoff/fhs_top_a1.toml`` names that group's nets under
+``except``. Gather's held route
 takes its groups on the first try. Below M2 only the change's own nets
 change, and the tie net that the top's change leaves unconnected (computed
 from the DEFs of both revisions; the sign-off runs are in
@@ -110,8 +114,9 @@ INVx1 inside gather over the top's 108 um wire to the register file: its
 slew was 433 ps at the load against 320 ps (top-a1-so1). The two spare
 inverters of the top, taken nearest the points a third and two thirds of
 the way from gather's pin to the load, split the wire into three (the
-electrical check passed on v1.0's A1 in run so-ta1-x2; the top's A1 of the
-mended RTL has not had its sign-off run yet, ``runs/mended_rtl.rst``).
+electrical check passed on v1.0's A1 in run so-ta1-x2, on top-m10's A1 in
+top-a1-so4, and on top-m12's A1 in the groups run top-a1-g1,
+``runs/line_ends.rst``).
 
 Other items
 ~~~~~~~~~~~
