@@ -1142,14 +1142,105 @@ are beside this file.
      -
      - 0
      -
+   * - slice-so12
+     - ``eadbade``
+     - ``fhs_slice``
+     - sign-off: SIGNOFF PASS, 27 checks, lock compared; the layout of ``mended_rtl.rst`` built again, slice-so11's figures
+     - +26.1
+     - 0
+     - +3.7
+     -
+     - 0
+     -
+   * - gather-so10
+     - ``eee35c9``
+     - ``fhs_gather``
+     - sign-off: SIGNOFF PASS, 27 checks, lock compared; gather-so9's figures
+     - +21.1
+     - 0
+     - +4.6
+     -
+     - 0
+     -
+   * - top-m11
+     - ``eadbade``, ``b9446b9``
+     - ``fhs_top``
+     - final, from global route with stubs past the partitions' pin ends (``line_ends.rst``); DEF ``618bfade`` in both
+     - +32.0
+     - 0
+     - +13.5
+     - 31 edges
+     - 0
+     -
+   * - top-so10
+     - ``eee35c9``
+     - ``fhs_top``
+     - sign-off on top-m11 with the stubs in the abstracts, stopped: routing fails with 6,978 end-of-line keep-out markers at the stubs
+     -
+     -
+     -
+     -
+     -
+     -
+   * - gather-a1-so6
+     - ``eee35c9``
+     - ``fhs_gather_a1``
+     - sign-off: SIGNOFF PASS, 29 checks, lock compared; gather-a1-so5's figures
+     - +21.3
+     - 0
+     - +4.6
+     -
+     - 0
+     -
+   * - top-so11
+     - ``b9446b9``
+     - ``fhs_top``
+     - sign-off on top-m11, stopped: electrical fails, 6 pins over 320 ps of slew (458 ps at a scan input of the write queue)
+     - +32.0 (flow)
+     -
+     -
+     -
+     -
+     -
+   * - top-m12
+     - ``45388ef``
+     - ``fhs_top``
+     - final, from global route; the ECO's slew round sizes two registers; DEF ``09c5b588``
+     - +32.0
+     - 0
+     - +10.9
+     - 31 edges
+     - 0
+     -
+   * - top-so12
+     - ``45388ef``
+     - ``fhs_top``
+     - sign-off: SIGNOFF PASS, 29 checks, lock compared; layout top-m12
+     - +32.0
+     - 0
+     - +10.9
+     -
+     - 0
+     - 5,560
+   * - top-a1-g1
+     - ``c4594d8``
+     - ``fhs_top_a1``
+     - sign-off groups only on top-m12's A1: 8 pass; levels fails, since ``make eco`` had written gather's A1 GDS again after gather-a1-so6 judged it
+     - +6.6
+     - 0
+     - +10.9
+     -
+     - 0
+     -
 
 top-4's flat timing across the levels misses by 10.3 ps at the slow corner,
 and the flow's final report, which loads both corners in one session, shows
 -2.2 ps of hold. The gather-2 miss of 3.4 ps is the flow's own estimate after the final
 stage; at global route it reads +13.8 ps and sign-off's extraction +32 ps on
 the same layout. ``signoff.csv`` holds the figures of the last whole
-sign-off run of each level, written with ``--record``: slice-so11,
-gather-so9, top-so9, gather-a1-so5 and top-a1-so4.
+sign-off run of each level, written with ``--record``: slice-so12,
+gather-so10, top-so12, gather-a1-so6 and top-a1-so4 (top-m10's A1; top-m12's A1 has
+no whole run).
 
 The final report now times the final layout as sign-off does, in OpenROAD
 with OpenRCX parasitics and one session a mode and corner
@@ -1199,3 +1290,5 @@ corner; cand-3 and cand-6 also route A1.
 
 slice-m1 to top-m10 and their sign-off runs lay the mended RTL out anew
 (``mended_rtl.rst``), in one development build on a new machine.
+slice-so12 to top-m12 follow the line-end fault at the partitions' pins
+(``line_ends.rst``), in a development build on another new machine.

@@ -63,20 +63,20 @@ fhs_top,bench_steady_from_ns,2941.9
 fhs_top,bench_steady_to_ns,5352.1
 fhs_top,bench_tw_cycles_per_write_four_slices,2
 fhs_top,bench_tw_cycles_per_write_one_slice,8
-fhs_top,cell_area_um2,5545.31
+fhs_top,cell_area_um2,5560.24
 fhs_top,core_area_um2,89592.1
 fhs_top,cycles_per_pair_at_16_lanes,8
 fhs_top,die_area_um2,89603.5
 fhs_top,excepted_endpoints,632
 fhs_top,exceptions,12
-fhs_top,hold_slack_ns,0.012953
+fhs_top,hold_slack_ns,0.01093
 fhs_top,max_delays_ns,5.7407
 fhs_top,period_ns,0.7407
-fhs_top,power_mw,319.252
-fhs_top,setup_slack_ns,0.026822
+fhs_top,power_mw,319.289
+fhs_top,setup_slack_ns,0.031983
 fhs_top,synth_cells,22976
 fhs_top,timed_endpoints,45330
-fhs_top,wire_length_um,673242
+fhs_top,wire_length_um,673534
 fhs_top_a1,bench_cycles_per_pair,8
 fhs_top_a1,bench_lanes,16
 fhs_top_a1,bench_latency_cycles,19

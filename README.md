@@ -25,38 +25,49 @@ master that had lowered its request; gather's pacing let a backward vector
 miss the 20-cycle latency just after a pixel-port stall; and the hand-off SDC
 sourced the sign-off command's helper. Every level was laid out anew from
 that RTL (`runs/mended_rtl.rst`), with the flow changes that the new
-placement needed. Every level of A0 and A1 is signed off. Sign-off, each
-level in its default folder, with the specification's lock compared:
+placement needed. The top was then routed again from its global route on
+the same placement, since its router had carried via enclosures up to
+13 nm past the partitions' pin ends, one of them 38 nm from a slice's via
+where the kit's M4.S.2 asks 40 nm, which the sign-off DRC, reading a drawn
+fifth of the die, had not met (`runs/line_ends.rst`). Every level of A0 is signed off on these layouts. Of A1, gather is signed off; the top passed the groups that its change and the new routes touch (frozen, routing, electrical, slack, corners, parasitics, LVS and equivalence) in run top-a1-g1, and its whole sign-off run, with DRC, power, drop, bench and mutants, was not made on top-m12's A1 for lack of time. Its levels check failed, since `make eco` had written gather's A1 GDS again after gather-a1-so6 judged it; a sign-off run of gather's A1 on that GDS (gather-a1-so7) had not ended when this was written.
+Sign-off, each level in its default folder, with the specification's lock
+compared:
 
 | configuration | run | verdict | setup at SS | hold at FF | notes |
 |---|---|---|---|---|---|
-| A0 `fhs_slice` | slice-so11 at `fcf6963` | SIGNOFF PASS, 27 checks | +26.1 ps | +3.7 ps | 68.7 mW, drop 0.23% (estimates); the slice is the same in A1 |
-| A0 `fhs_gather` | gather-so9 at `c4517a1` | SIGNOFF PASS, 27 checks | +21.1 ps | +4.6 ps | 30.6 mW, drop 0.18% (estimates) |
-| A0 `fhs_top` | top-so9 at `c821648` | SIGNOFF PASS, 29 checks | +26.8 ps | +13.0 ps | 319.3 mW, drop 1.93% (estimates); levels reads slice-so11 and gather-so9 |
-| A1 `fhs_gather_a1` | gather-a1-so5 at `8e455fc` | SIGNOFF PASS, 29 checks | +21.3 ps | +4.6 ps | 19 nets rerouted (goal 20), none added, moved or resized |
-| A1 `fhs_top_a1` | top-a1-so4 at `8e455fc` | SIGNOFF PASS, 30 checks | +24.5 ps | +13.0 ps | 319.3 mW, drop 1.93% (estimates); 15 nets rerouted (goal 20), none added, moved or resized; levels reads slice-so11 and gather-a1-so5 |
+| A0 `fhs_slice` | slice-so12 at `eadbade` | SIGNOFF PASS, 27 checks | +26.1 ps | +3.7 ps | 68.7 mW, drop 0.23% (estimates); the slice is the same in A1 |
+| A0 `fhs_gather` | gather-so10 at `eee35c9` | SIGNOFF PASS, 27 checks | +21.1 ps | +4.6 ps | 30.6 mW, drop 0.18% (estimates) |
+| A0 `fhs_top` | top-so12 at `45388ef` | SIGNOFF PASS, 29 checks | +32.0 ps | +10.9 ps | 319.3 mW, drop 1.93% (estimates); levels reads slice-so12 and gather-so10 |
+| A1 `fhs_gather_a1` | gather-a1-so6 at `eee35c9` | SIGNOFF PASS, 29 checks | +21.3 ps | +4.6 ps | 19 nets rerouted (goal 20), none added, moved or resized |
+| A1 `fhs_top_a1` | top-a1-g1 at `c4594d8`, nine groups only | not signed off: 8 groups pass, levels fails: `make eco` wrote gather's A1 GDS again after gather-a1-so6 | +6.6 ps | +10.9 ps | 14 nets rerouted (goal 20), none added, moved or resized; DRC, power, drop, bench and mutants not run on this layout |
 
-The layouts are those of `runs/mended_rtl.rst`: the top's is top-m10, built
-at `9c9f2ca`. The top's flow, run again at `c821648`, gave a DEF of the
-same MD5 as the clean build of `0f43a84` (`c1d1d38c`), and its A1 one of
-the same MD5 as the A1 built on top-m10 (`be08606c`). The
-commits after `9c9f2ca` change documents, records, one comment of
-`rtl/fhs_reg_port.v`, a gate of the global route that wrote nothing into
-the database, and the A1 top's sign-off configuration. slice-so11, top-so9
-and both A1 runs (with the A1 bench patch) ran the bench as it is on main;
-gather-so9 ran it before the refund trials and the wider `hold_access`
-sweep were added. gather-a1-so4 had passed too, but the top's A1 sign-off
-found it older than the comment-only change of the register port
-(top-a1-so3, which failed on levels alone); gather-a1-so5 replaced it.
+The machine had been replaced, so every level was built again from
+committed files. The partitions' layouts are those of `runs/mended_rtl.rst`
+(slice-so12 and gather-so10 repeat slice-so11's and gather-so9's figures to
+the last digit). The top's is top-m12 (`runs/line_ends.rst`): top-m10's
+placement and clock tree, routed from global route with a blockage on each
+partition pin's track past the pin's inner end, which keeps the top's
+metal to the pin end, and with the timing ECO's slew round free to size
+registers; DEF MD5 `09c5b588`, and `e92f731e` for its A1. The rebuild of
+`d0da646` first gave top-m10's DEF again (`c1d1d38c`). Every whole sign-off run
+above ran the bench as it is on main (the A1 runs with the A1 bench patch).
 
 The own checks across the levels on the same layouts: clocks pass (SS
-396.9 to 473.6 ps, skew 76.7 ps; FF 228.8 to 273.6 ps, skew 44.8 ps); flat
-timing across the levels passes (+20.1 ps setup at SS on `tw_valid`, +6.8
+398.2 to 477.6 ps, skew 79.5 ps; FF 231.9 to 274.9 ps, skew 43.0 ps); flat
+timing across the levels passes (+20.9 ps setup at SS on `tw_valid`, +6.8
 ps hold at FF), where v1.0 missed by 0.4 ps on `scan_in[0]`; scan shift
 passes at every level (`make check-clocks`, `make check-flat`, `make
-check-scan`, run again at `8e455fc`); the floorplan, SLVT and spare checks
-pass but for the two rows below (`make ci-checks`, last run in the CI of
-`c821648`).
+check-scan`, run at `45388ef` on top-m12); the floorplan, SLVT and spare
+checks of the placed layouts pass but for the two rows below (`make
+ci-checks`, run at `eee35c9`; top-m12 keeps top-m10's placement), and the
+line-end check passes on every level (by hand at `45388ef`). The line-end check (`scripts/check_line_ends.py`,
+`make check-line-ends`) holds the gaps at line ends of M2 to M7 to the
+kit's rules over the whole die, where the sign-off DRC reads a fifth of the
+top's windows and the deck's M2 and M3 rules pass some gaps at short edges:
+it passes on every level of A0 and A1, and fails on top-m10 with the one
+gap of 38 nm. A sign-off DRC run with `--seed 2`, the draw whose windows
+cover the reported place, was started on top-m11 and stopped when the
+layout changed; it was not run on top-m12.
 
 Listed in `signoff/pending`, each with its figure and cause:
 
@@ -65,21 +76,24 @@ Listed in `signoff/pending`, each with its figure and cause:
   1.0).
 
 A1: gather's status change and the top's arbitration change each route
-metal-only with every other wire held, the top's in the spine group above
-the hub after the hub group's NOR2 had no pin access with the wires held
-(`eco/README.rst`). Both A1 scripts add, move and resize no cell; the GDS XOR below V1 shows no
+metal-only with every other wire held, the top's in the hub's spare group
+on top-m12 (`eco/README.rst`). Both A1 scripts add, move and resize no cell; the GDS XOR below V1 shows no
 difference at any level, equivalence proves both A1 netlists, the bench
-passes the respin run on the A1 netlists, and the clock, flat timing (+20.2
+passes the respin run on the A1 netlists, and the clock, flat timing (+22.7
 ps setup, +6.8 ps hold) and scan checks pass on the A1 layouts (`make
-eco-equiv eco-xor eco-xor-cases eco-checks eco-bench`). `make handoff REV=A0` and `REV=A1` collect
+eco-equiv eco-xor eco-xor-cases eco-checks eco-bench`, run at `45388ef` on
+top-m12; the line-end check on the A1 layouts by hand, as `eco-checks` now
+runs it). `make handoff REV=A0` and `REV=A1` collect
 each revision's GDS, LEF, Liberty per corner, netlist and SPEF, and write
 each level's SDC for each mode with the budgets' reference written out as a
 register clock pin, so that it loads without the sign-off command's helper
-(`doc/integration.rst`, Timing budgets at the ports). On the layouts above,
-at `c821648`, each of the twelve hand-off SDCs (three levels, two modes,
-A0 and A1) loaded alone and gave the flow SDC's slack at every port
+(`doc/integration.rst`, Timing budgets at the ports). On top-m10's
+layouts, at `c821648`, each of the twelve hand-off SDCs (three levels, two
+modes, A0 and A1) loaded alone and gave the flow SDC's slack at every port
 (HANDOFF SDC PASS, 841, 1,471 and 2,229 ports), and the generator's bad
-inputs failed as they must (`make handoff-sdc-cases`, on A0's slice).
+inputs failed as they must (`make handoff-sdc-cases`, on A0's slice). On
+this build only the slice's functional SDC was checked again (HANDOFF SDC
+PASS, 841 ports); the top's hand-off SDCs were not checked on top-m12.
 
 RTL freeze: commit `c945bc1` (the variable-rate tile format of the slice and
 the tile-write port's input register), lifted from `6e34351` for that
@@ -97,12 +111,15 @@ Open items of the requirements that the design does not meet:
   built and tested too (`doc/plan.rst`, Names).
 - The design synthesizes to about 95,400 cells against the 305,000 planned.
   Nothing was added to reach the count and nothing was cut.
+- The A1 top on top-m12 has no whole sign-off run: its groups run
+  top-a1-g1 leaves out the DRC, power, drop, bench, mutant and other
+  groups, which last passed on top-m10's A1 (top-a1-so4).
 
 Weaknesses found and not mended:
 
 - The top's middle channel is full beside the M7 straps' via stacks in its
-  west arm: the first global route leaves 34 gcell edges short and the
-  route after the hold repair 28 (at most 50 are let through to the
+  west arm: in top-m11 the first global route leaves 37 gcell edges short
+  and the route after the hold repair 31 (at most 50 are let through to the
   detailed router), and a route of a few nets there can come back long.
   The timing ECO therefore holds every wire but those beside the cells it
   changes (`flow/common/timing_eco.tcl`).
@@ -115,6 +132,20 @@ Weaknesses found and not mended:
   the top's survivor in a slice's bank claim (`u_slice3.u_banks.row_owned`,
   drawn in v1.0's release run and again in top-so9) has no argument and no
   test that kills it.
+- A1's status bit from gather to the register file meets setup at SS by
+  +6.6 ps in sign-off's timing of top-m12's A1 (top-a1-g1), which times
+  gather by its A1 Liberty view; the A1 top's worst setup on top-m10 was
+  +24.5 ps, and what took the margin was not traced. Flat timing across the
+  levels gives the same path +38.6 ps.
+- The line-end check counts and does not judge the gaps of 19 to 21 nm
+  between the 34 nm sides of the supply grid's M3 via landings and the wire
+  on the next track (3,247 in the slice, 6,772 in gather, 22,784 at the
+  top): the rule text of M3.S.2 asks 25 nm where one edge is over 36 nm, the
+  deck's implementation passes them and the technology LEF gives the router
+  no such rule.
+- The sign-off DRC reads a drawn fifth of each level's 10 um windows; the
+  line-end check stands in over the whole die for line ends only, not for
+  the deck's other rules.
 - The bench's `hold_access` cases hold `reg_req` 3 to 9 cycles after
   `reg_ack` for the write only, at every fourth delay, and do not check that
   `reg_ack` returns after the reset while `reg_req` stays high.
@@ -129,26 +160,26 @@ Weaknesses found and not mended:
 
 ## Targets and results
 
-Figures are from the sign-off runs and own checks of `runs/mended_rtl.rst`
+Figures are from the sign-off runs and own checks of `runs/line_ends.rst`
 (the run column names each; `runs/README.rst` gives each run's commit).
 SRAM power and timing rest on the kit's typical-only SRAM models, so
 figures that include them are estimates.
 
 | target | specification | A0 | A1 | run |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 740.7 ps | slice +26.1 ps, gather +21.1 ps, top +26.8 ps; flat across the levels +20.1 ps on `tw_valid` | gather +21.3 ps, top +24.5 ps; flat +20.2 ps | slice-so11, gather-so9, top-so9; gather-a1-so5, top-a1-so4; `make check-flat`, `make eco-checks` |
-| hold at SS and FF | met | slice +3.7 ps, gather +4.6 ps, top +13.0 ps; flat +6.8 ps | gather +4.6 ps, top +13.0 ps; flat +6.8 ps | as above |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 740.7 ps | slice +26.1 ps, gather +21.1 ps, top +32.0 ps; flat across the levels +20.9 ps on `tw_valid` | gather +21.3 ps, top +6.6 ps (groups run); flat +22.7 ps | slice-so12, gather-so10, top-so12; gather-a1-so6, top-a1-g1; `make check-flat`, `make eco-checks` |
+| hold at SS and FF | met | slice +3.7 ps, gather +4.6 ps, top +10.9 ps; flat +6.8 ps | gather +4.6 ps, top +10.9 ps (groups run); flat +6.8 ps | as above |
 | register-port clock | 200 MHz, asynchronous | crossings synchronized or qualified and bounded by one core period | as A0 | crossings check of each sign-off run |
 | scan shift | 100 MHz, 8 chains a partition, 9 at the top | every chain shifts with the right length and inversion at every level | as A0, with the spare flops on their chains | `make check-scan`, `make eco-checks` |
-| insertion delay and skew | at most 640 ps, skew within 120 ps | 396.9 to 473.6 ps, skew 76.7 ps (SS); 228.8 to 273.6 ps, skew 44.8 ps (FF) | the same figures | `make check-clocks`, `make eco-checks` |
+| insertion delay and skew | at most 640 ps, skew within 120 ps | 398.2 to 477.6 ps, skew 79.5 ps (SS); 231.9 to 274.9 ps, skew 43.0 ps (FF) | 398.3 to 477.7 ps, skew 79.4 ps (SS); 232.0 to 274.9 ps, skew 42.9 ps (FF) | `make check-clocks`, `make eco-checks` |
 | rate | one pair every 8 cycles at 16 lanes | 8.000 cycles a pair (16.000 at 8 lanes) | 8.000 cycles a pair (the bench with the A1 patch) | sign-off bench figures; bench at 8 lanes in CI |
 | latency, vector to first pixels | at most 20 cycles | 19 cycles in the workload; at most 19 after pixel-port stalls of 19 to 26 cycles and in the refund trials | 19 cycles | sign-off bench figures; `+test=backpressure`, `+test=pacing` |
 | SLVT share | at most 25% of cells | slice 9.2%, gather 11.2%, top 1.7% (placed layouts) | as A0 | `make ci-checks` |
 | utilization at start | 62% | slice 63.0% (listed), gather and top pass | unchanged | `make ci-checks` |
 | channels between partitions | at most 12 um | 11.97 um | unchanged | `make ci-checks` |
 | routing layers | M6 in partitions, M7 at the top, M8 and M9 power | as specified | only routing above M1 changed | `make ci-checks`; GDS XOR |
-| DRC, LVS, the router's check | no marker | slice, gather and top pass all three | gather and top pass all three | sign-off runs |
-| static IR drop | 0.5% in each partition, 2.0% at the top | slice 0.23%, gather 0.18%; top 1.93% (estimates) | gather 0.18%, top 1.93% (estimates) | sign-off ir check |
+| DRC, LVS, the router's check | no marker | slice, gather and top pass all three; no gap at a line end under the kit's rules over the whole die | gather passes all three; the top passes LVS and the router's check in its groups run, its DRC in windows not run; no gap at a line end under the kit's rules | sign-off runs; `make check-line-ends` and by hand on A1 |
+| static IR drop | 0.5% in each partition, 2.0% at the top | slice 0.23%, gather 0.18%; top 1.93% (estimates) | gather 0.18%; the top's not run on top-m12's A1 | sign-off ir check |
 | spare cells | 2 to 3% of cell area, every point within 20 um | slice 2.73%, gather 2.54%, every point within 17.2 and 8.7 um; top 2.53%, one point 20.7 um from a group (listed) | spares used: one flop, gates and two inverters at the top, gather's as in `eco/README.rst` | `make ci-checks` |
 | cells | about 305,000 planned | about 95,400 synthesized (4 x 11,519 + 26,327 + 22,976) at LANES 16 | no cell added | synthesis |
 
@@ -175,7 +206,8 @@ elaboration, the flow at full size through detailed routing at every level
 with its reports held to no negative slack, no unrouted net and no router
 violation, an equivalence proof of each level's last netlist against its
 RTL, the early sign-off run on each placed level, and the project's own
-floorplan, scan, SLVT and spare checks. A failure passes only where
+floorplan, scan, SLVT and spare checks on the placed layouts and line-end
+check on the final GDS of each level. A failure passes only where
 `signoff/pending` lists it. `make check-cases` shows each own check failing
 on its bad input in `tests/cases/`. `make signoff` rebuilds every level,
 runs the whole sign-off command at each, the project's own checks across the
