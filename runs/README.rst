@@ -1232,6 +1232,26 @@ are beside this file.
      -
      - 0
      -
+   * - gather-a1-so7
+     - ``7b65646``
+     - ``fhs_gather_a1``
+     - sign-off: SIGNOFF PASS, 29 checks, lock compared; the A1 GDS that ``make eco`` wrote on top-m12's build
+     - +21.3
+     - 0
+     - +4.6
+     -
+     - 0
+     -
+   * - top-a1-g2
+     - ``7b65646``
+     - ``fhs_top_a1``
+     - sign-off, levels only: passes against slice-so12 and gather-a1-so7
+     -
+     -
+     -
+     -
+     -
+     -
 
 top-4's flat timing across the levels misses by 10.3 ps at the slow corner,
 and the flow's final report, which loads both corners in one session, shows
@@ -1239,7 +1259,7 @@ and the flow's final report, which loads both corners in one session, shows
 stage; at global route it reads +13.8 ps and sign-off's extraction +32 ps on
 the same layout. ``signoff.csv`` holds the figures of the last whole
 sign-off run of each level, written with ``--record``: slice-so12,
-gather-so10, top-so12, gather-a1-so6 and top-a1-so4 (top-m10's A1; top-m12's A1 has
+gather-so10, top-so12, gather-a1-so7 and top-a1-so4 (top-m10's A1; top-m12's A1 has
 no whole run).
 
 The final report now times the final layout as sign-off does, in OpenROAD

@@ -198,4 +198,4 @@ Sign-off
    * - top-a1-g1
      - top-m12's A1
      - groups only (levels, frozen, routing, electrical, slack, corners,
-       parasitics, LVS, equivalence): 8 pass; levels fails, since ``make eco`` had written gather's A1 GDS again after gather-a1-so6 judged it
+       parasitics, LVS, equivalence): 8 pass; levels fails, since ``make eco`` had written gather's A1 GDS again after gather-a1-so6 judged it, and passes in top-a1-g2 (levels alone) after gather-a1-so7 (SIGNOFF PASS, 29 checks) judged that GDS

@@ -29,7 +29,7 @@ placement needed. The top was then routed again from its global route on
 the same placement, since its router had carried via enclosures up to
 13 nm past the partitions' pin ends, one of them 38 nm from a slice's via
 where the kit's M4.S.2 asks 40 nm, which the sign-off DRC, reading a drawn
-fifth of the die, had not met (`runs/line_ends.rst`). Every level of A0 is signed off on these layouts. Of A1, gather is signed off; the top passed the groups that its change and the new routes touch (frozen, routing, electrical, slack, corners, parasitics, LVS and equivalence) in run top-a1-g1, and its whole sign-off run, with DRC, power, drop, bench and mutants, was not made on top-m12's A1 for lack of time. Its levels check failed, since `make eco` had written gather's A1 GDS again after gather-a1-so6 judged it; a sign-off run of gather's A1 on that GDS (gather-a1-so7) had not ended when this was written.
+fifth of the die, had not met (`runs/line_ends.rst`). Every level of A0 is signed off on these layouts. Of A1, gather is signed off; the top passed the groups that its change and the new routes touch (frozen, routing, electrical, slack, corners, parasitics, LVS and equivalence) in run top-a1-g1, and its whole sign-off run, with DRC, power, drop, bench and mutants, was not made on top-m12's A1 for lack of time. Its levels check failed there, since `make eco` had written gather's A1 GDS again after gather-a1-so6 judged it, and passed (top-a1-g2) once gather-a1-so7 had signed that GDS off.
 Sign-off, each level in its default folder, with the specification's lock
 compared:
 
@@ -38,8 +38,8 @@ compared:
 | A0 `fhs_slice` | slice-so12 at `eadbade` | SIGNOFF PASS, 27 checks | +26.1 ps | +3.7 ps | 68.7 mW, drop 0.23% (estimates); the slice is the same in A1 |
 | A0 `fhs_gather` | gather-so10 at `eee35c9` | SIGNOFF PASS, 27 checks | +21.1 ps | +4.6 ps | 30.6 mW, drop 0.18% (estimates) |
 | A0 `fhs_top` | top-so12 at `45388ef` | SIGNOFF PASS, 29 checks | +32.0 ps | +10.9 ps | 319.3 mW, drop 1.93% (estimates); levels reads slice-so12 and gather-so10 |
-| A1 `fhs_gather_a1` | gather-a1-so6 at `eee35c9` | SIGNOFF PASS, 29 checks | +21.3 ps | +4.6 ps | 19 nets rerouted (goal 20), none added, moved or resized |
-| A1 `fhs_top_a1` | top-a1-g1 at `c4594d8`, nine groups only | not signed off: 8 groups pass, levels fails: `make eco` wrote gather's A1 GDS again after gather-a1-so6 | +6.6 ps | +10.9 ps | 14 nets rerouted (goal 20), none added, moved or resized; DRC, power, drop, bench and mutants not run on this layout |
+| A1 `fhs_gather_a1` | gather-a1-so7 at `7b65646` | SIGNOFF PASS, 29 checks | +21.3 ps | +4.6 ps | 19 nets rerouted (goal 20), none added, moved or resized |
+| A1 `fhs_top_a1` | top-a1-g1 at `c4594d8`, nine groups only | not signed off: 8 groups pass; levels passes in top-a1-g2 against gather-a1-so7 | +6.6 ps | +10.9 ps | 14 nets rerouted (goal 20), none added, moved or resized; DRC, power, drop, bench and mutants not run on this layout |
 
 The machine had been replaced, so every level was built again from
 committed files. The partitions' layouts are those of `runs/mended_rtl.rst`
@@ -167,7 +167,7 @@ figures that include them are estimates.
 
 | target | specification | A0 | A1 | run |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 740.7 ps | slice +26.1 ps, gather +21.1 ps, top +32.0 ps; flat across the levels +20.9 ps on `tw_valid` | gather +21.3 ps, top +6.6 ps (groups run); flat +22.7 ps | slice-so12, gather-so10, top-so12; gather-a1-so6, top-a1-g1; `make check-flat`, `make eco-checks` |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 740.7 ps | slice +26.1 ps, gather +21.1 ps, top +32.0 ps; flat across the levels +20.9 ps on `tw_valid` | gather +21.3 ps, top +6.6 ps (groups run); flat +22.7 ps | slice-so12, gather-so10, top-so12; gather-a1-so7, top-a1-g1; `make check-flat`, `make eco-checks` |
 | hold at SS and FF | met | slice +3.7 ps, gather +4.6 ps, top +10.9 ps; flat +6.8 ps | gather +4.6 ps, top +10.9 ps (groups run); flat +6.8 ps | as above |
 | register-port clock | 200 MHz, asynchronous | crossings synchronized or qualified and bounded by one core period | as A0 | crossings check of each sign-off run |
 | scan shift | 100 MHz, 8 chains a partition, 9 at the top | every chain shifts with the right length and inversion at every level | as A0, with the spare flops on their chains | `make check-scan`, `make eco-checks` |
