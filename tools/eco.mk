@@ -51,6 +51,10 @@ A1_B = $(A1)/$(LEVEL)
 # Tries of the ECO script, each without the spare groups that earlier tries
 # could not route into (flow/eco/common.tcl, eco_route)
 ECO_TRIES := 4
+# The A1 goal of both levels: at most 20 nets rerouted. A try whose route
+# reroutes more, counting the nets that it frees and moves, takes the next
+# spare group.
+ECO_NETS_MAX := 20
 ECO_ORFS = $(ORFS) WORK_HOME=$(A1_B) RESULTS_DIR=$(A1_B)/results LOG_DIR=$(A1_B)/logs \
 	REPORTS_DIR=$(A1_B)/reports OBJECTS_DIR=$(A1_B)/objects NUM_CORES=$(ECO_THREADS) \
 	FHS_GATHER_VIEW=$(A1)/fhs_gather/fhs_gather
@@ -68,7 +72,8 @@ eco-level: $(B)/final.done
 	cp $(B)/results/6_final.sdc $(A1_B)/results/6_1_fill.sdc
 	skip=""; tries=0; \
 	until $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/$(ECO_SCRIPT_$(LEVEL)).tcl RUN_LOG_NAME_STEM=eco \
-		ECO_START_DB=$(B)/results/6_final.odb ECO_SYNTH_NETLIST=$(B)/synth.v ECO_SKIP_GROUPS="$$skip" > /dev/null; do \
+		ECO_START_DB=$(B)/results/6_final.odb ECO_SYNTH_NETLIST=$(B)/synth.v ECO_SKIP_GROUPS="$$skip" \
+		ECO_NETS_MAX=$(ECO_NETS_MAX) > /dev/null; do \
 		test -f $(A1_B)/results/eco_retry || { grep -h "ERROR" $(A1_B)/logs/eco.log; exit 1; }; \
 		tries=$$((tries + 1)); \
 		test $$tries -lt $(ECO_TRIES) || { echo "ECO: no spare group routed in $$tries tries"; exit 1; }; \
