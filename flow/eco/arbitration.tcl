@@ -156,6 +156,6 @@ eco_connect $status_second Y $status_far
 # ROUTING
 # Every other net's wire is held, so that the change moves no wire it does
 # not join (eco_route).
-eco_route 1 [eco_spare_group $flop]
+eco_route 1 $taken
 eco_check_cells $before
 eco_write

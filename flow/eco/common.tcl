@@ -268,14 +268,157 @@ proc eco_reset_near { register point } {
 # around them, so a change in a full region would reroute neighbouring nets
 # that the change does not join. With hold set, every other net's wire is
 # held (wire type FIXED) during the route and given back as ROUTED after it,
-# so that only the change's nets move. If the route then leaves violations,
-# it runs once more with the wires of the cells beside them free. If
-# violations are still left, or the
-# router finds no access to a pin with the wires held, the spare group
-# named by retry_group has no room for the change: its name
-# goes to RESULTS_DIR/eco_retry and the script stops, and the caller runs
-# the script again with that group in ECO_SKIP_GROUPS (tools/eco.mk).
-proc eco_route { {hold 0} {retry_group {}} } {
+# so that only the change's nets move. If the route leaves violations, the
+# router goes on from its wires once more with the others still held. If
+# violations are still left, it runs again with the signal wires of the
+# standard cells beside them free (eco_release). The route fails when
+# violations are left after that, when the router finds no access to a pin
+# with the wires held, or when the nets it rerouted (the change's own, the
+# ones it removed and the freed ones whose wires moved) are more than
+# ECO_NETS_MAX. A spare group then has no room for the change: that of the
+# used spare cell nearest the first violation of the held route, or that of
+# the first spare cell (the change's flop) where the router stopped. Its
+# name goes to RESULTS_DIR/eco_retry and the script stops, and the caller
+# runs the script again with that group in ECO_SKIP_GROUPS (tools/eco.mk).
+set ::eco_dropped 0
+
+proc eco_hold { nets type } {
+  foreach net $nets {
+    $net setWireType $type
+  }
+}
+
+# The spare group to leave out in the next try: that of the spare cell
+# nearest the first of the boxes (database units), or of the first cell.
+proc eco_retry_group { spares boxes } {
+  if { [llength $spares] == 0 } {
+    return {}
+  }
+  set nearest [lindex $spares 0]
+  if { [llength $boxes] != 0 } {
+    lassign [lindex $boxes 0] x0 y0 x1 y1
+    set point [list [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }]]
+    set best {}
+    foreach inst $spares {
+      set distance [eco_distance [eco_centre $inst] $point]
+      if { $best == {} || $distance < $best } {
+        set best $distance
+        set nearest $inst
+      }
+    }
+  }
+  return [eco_spare_group $nearest]
+}
+
+proc eco_retry_with { retry_group message } {
+  if { $retry_group != "" } {
+    set stream [open $::env(RESULTS_DIR)/eco_retry w]
+    puts $stream $retry_group
+    close $stream
+    utl::warn FLW 985 "spare group $retry_group to be left out in the next try"
+  }
+  eco_fail $message
+}
+
+# The boxes of the violations in a report of the router, in database units.
+proc eco_report_boxes { report } {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set left [regexp -all {violation type:} $text]
+  set boxes {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
+    lappend boxes [list [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+  }
+  if { [llength $boxes] != $left } {
+    eco_fail "read [llength $boxes] violation boxes of $left in $report"
+  }
+  return $boxes
+}
+
+# One detailed route of the unrouted nets, with the held wires FIXED; the
+# number of violations it leaves.
+proc eco_detailed_route { held report spares } {
+  eco_hold $held FIXED
+  set failed [catch { detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+                        -bridge_antennas -output_drc $report -verbose 1 } message]
+  eco_hold $held ROUTED
+  # With the other wires held, the router may find no access to a spare
+  # cell's pin at all, and stops; that group too has no room for the change.
+  if { $failed } {
+    eco_retry_with [eco_retry_group $spares {}] "the route of the change's nets stopped: $message"
+  }
+  set stream [open $report]
+  set left [regexp -all {violation type:} [read $stream]]
+  close $stream
+  return $left
+}
+
+# A clock net: marked as one, or on a register's, clock gate's or
+# partition's clock pin. Its wires stay held, since moving them would move
+# the tree's latencies.
+proc eco_is_clock_net { net } {
+  if { [$net getSigType] == "CLOCK" } {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if { [string toupper [[$iterm getMTerm] getName]] in {CLK GCLK} } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The signal nets of the standard cells within ECO_RELEASE_UM (2 um unless
+# set) of each violation in the report, among the held ones. A partition's
+# nets are left held: its outline reaches far past the violation.
+proc eco_release { held boxes } {
+  set reach [ord::microns_to_dbu [expr { [info exists ::env(ECO_RELEASE_UM)] ? $::env(ECO_RELEASE_UM) : 2.0 }]]
+  set windows [lmap box $boxes {
+    lassign $box x0 y0 x1 y1
+    list [expr { $x0 - $reach }] [expr { $y0 - $reach }] [expr { $x1 + $reach }] [expr { $y1 + $reach }]
+  }]
+  set released {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window wx0 wy0 wx1 wy1
+      if { [$box xMax] >= $wx0 && [$box xMin] <= $wx1 && [$box yMax] >= $wy0 && [$box yMin] <= $wy1 } {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if { $net != "NULL" && $net in $held && $net ni $released && ![eco_is_clock_net $net] } {
+            lappend released $net
+          }
+        }
+      }
+    }
+  }
+  return $released
+}
+
+# A wire's path as its decoder reads it (each step, point, layer and via),
+# to tell that the router moved it.
+proc eco_wire_print { net } {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set print {}
+  while { [set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    lappend print $step [$decoder getPoint] [[$decoder getLayer] getName]
+    if { [catch { lappend print [[$decoder getTechVia] getName] }] } {
+      lappend print -
+    }
+  }
+  return $print
+}
+
+proc eco_route { {hold 0} {spares {}} } {
   foreach net $::eco_touched {
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
@@ -289,87 +432,47 @@ proc eco_route { {hold 0} {retry_group {}} } {
            || [$net getWireType] != "ROUTED" } {
         continue
       }
-      $net setWireType FIXED
       lappend held $net
     }
     utl::info FLW 996 "[llength $held] wires of other nets held during the route"
   }
   set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+  eco_hold $held FIXED
   global_route -end_incremental
-  # With the other wires held, the router may find no access to a spare
-  # cell's pin at all, and stops; that group too has no room for the change.
-  if { [catch { detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-                  -bridge_antennas -output_drc $report -verbose 1 } message] } {
-    if { $retry_group != "" } {
-      set stream [open $::env(RESULTS_DIR)/eco_retry w]
-      puts $stream $retry_group
-      close $stream
-    }
-    eco_fail "the route of the change's nets stopped: $message"
-  }
-  foreach net $held {
-    $net setWireType ROUTED
-  }
-  set stream [open $report]
-  set left [regexp -all {violation type:} [read $stream]]
-  close $stream
-  # Violations between the change's own nets, by the cells it joins, may
-  # need a neighbour's wire to move: the router goes over the layout once
-  # more with the wires of the cells within ECO_RELEASE_UM (2 um unless set) of each
-  # violation free and every other wire still held.
+  set left [eco_detailed_route $held $report $spares]
+  set boxes [eco_report_boxes $report]
   if { $left != 0 && $hold } {
-    set stream [open $report]
-    set text [read $stream]
-    close $stream
-    set reach [ord::microns_to_dbu [expr { [info exists ::env(ECO_RELEASE_UM)] ? $::env(ECO_RELEASE_UM) : 2.0 }]]
-    set windows {}
-    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
-      lappend windows [list [expr {[ord::microns_to_dbu $x0] - $reach}] [expr {[ord::microns_to_dbu $y0] - $reach}] \
-        [expr {[ord::microns_to_dbu $x1] + $reach}] [expr {[ord::microns_to_dbu $y1] + $reach}]]
-    }
-    if { [llength $windows] != $left } {
-      eco_fail "read [llength $windows] violation boxes of $left in $report"
-    }
-    set released {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      set box [$inst getBBox]
-      foreach window $windows {
-        lassign $window wx0 wy0 wx1 wy1
-        if { [$box xMax] >= $wx0 && [$box xMin] <= $wx1 && [$box yMax] >= $wy0 && [$box yMin] <= $wy1 } {
-          foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if { $net != "NULL" && $net in $held && $net ni $released } {
-              lappend released $net
-            }
-          }
-        }
-      }
-    }
+    utl::warn FLW 987 "$left violations left with the other wires held; the router goes on from its wires with them still held"
+    set left [eco_detailed_route $held $report $spares]
+    set boxes [eco_report_boxes $report]
+  }
+  set moved {}
+  if { $left != 0 && $hold } {
+    set released [eco_release $held $boxes]
+    set prints [lmap net $released {eco_wire_print $net}]
+    utl::warn FLW 988 "$left violations left with the other wires held; routed again with [llength $released] wires beside them free: [lmap net $released {$net getName}]"
+    set still {}
     foreach net $held {
       if { $net ni $released } {
-        $net setWireType FIXED
+        lappend still $net
       }
     }
-    utl::warn FLW 988 "$left violations left with the other wires held; routed again with [llength $released] wires beside them free: [lmap net $released {$net getName}]"
-    set failed [catch { detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-                          -bridge_antennas -output_drc $report -verbose 1 } message]
-    foreach net $held {
-      $net setWireType ROUTED
+    set held $still
+    set left [eco_detailed_route $held $report $spares]
+    foreach net $released print $prints {
+      if { [eco_wire_print $net] != $print } {
+        lappend moved $net
+      }
     }
-    if { $failed } {
-      eco_fail "the second route of the change's nets stopped: $message"
-    }
-    set stream [open $report]
-    set left [regexp -all {violation type:} [read $stream]]
-    close $stream
+    utl::info FLW 989 "[llength $moved] freed nets moved: [lmap net $moved {$net getName}]"
   }
   if { $left != 0 } {
-    if { $retry_group != "" } {
-      set stream [open $::env(RESULTS_DIR)/eco_retry w]
-      puts $stream $retry_group
-      close $stream
-    }
-    eco_fail "$left violations left by the route of the change's nets"
+    eco_retry_with [eco_retry_group $spares [eco_report_boxes $report]] "$left violations left by the route of the change's nets"
+  }
+  set rerouted [expr { [llength $::eco_touched] + $::eco_dropped + [llength $moved] }]
+  utl::info FLW 986 "$rerouted nets rerouted: [llength $::eco_touched] of the change, $::eco_dropped removed, [llength $moved] moved beside it"
+  if { [info exists ::env(ECO_NETS_MAX)] && $rerouted > $::env(ECO_NETS_MAX) } {
+    eco_retry_with [eco_retry_group $spares $boxes] "$rerouted nets rerouted, more than $::env(ECO_NETS_MAX)"
   }
   set faults [check_wiring]
   if { $faults != 0 } {
@@ -421,6 +524,7 @@ proc eco_drop_tie_net { net } {
     odb::dbWire_destroy [$net getWire]
   }
   set ::eco_touched [lsearch -all -inline -not -exact $::eco_touched $net]
+  incr ::eco_dropped
   utl::info FLW 995 "tie [$tie getName] and its net [$net getName] left unconnected"
   odb::dbNet_destroy $net
 }

@@ -95,6 +95,6 @@ eco_connect $flop D $next
 # ROUTING
 # Every other net's wire is held, so that the change moves no wire it does
 # not join (eco_route); the route moved 19 to 21 nets without the hold.
-eco_route 1 [eco_spare_group $flop]
+eco_route 1 $taken
 eco_check_cells $before
 eco_write
