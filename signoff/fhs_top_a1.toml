@@ -110,13 +110,13 @@ layers = ["M1"]
 # takes a V1 via, which the check counts under M1; the requirement keeps
 # M1 and what lies below it and changes vias above M1, and the GDS XOR
 # below V1 (make eco-xor) finds M1 unchanged. The nets are those the ECO
-# script routes: its new nets, the priority, the conflict and reset copies
-# that the spare flop reads, the flop's scan net, the tie nets of the two
+# script routes with a new or removed V1: its new nets, the priority, the
+# conflict and reset copies that the spare flop reads, gather's status
+# output (_10606_) at the first repeater's input, the tie nets of the two
 # spare groups used, and the net of the tie copy that the priority
-# replaces, whose V1 goes. The script also routes gather's status output
-# (_10606_), which the two repeaters split, but the check finds no change
-# of M1 or V1 on it, and a name that matches no change fails the check.
-except = ["a1_*", "u_hub.u_arbiter.u_priority/net51", "_15127_", "net4396", "spare_hub_low", "spare_hub_SDFHx1_1_scan", "spare_spine_lower_0_low", "net7066"]
+# replaces, whose V1 goes. The flop's scan net is routed too, but keeps
+# its V1 vias, and a name that matches no change fails the check.
+except = ["a1_*", "u_hub.u_arbiter.u_priority/net51", "_15127_", "net4396", "_10606_", "spare_hub_low", "spare_spine_lower_0_low", "net7066"]
 reason = "V1 vias on the M1 pins of the spare cells and the cells they join, which the change must reach from M2"
 
 [[goal]]
