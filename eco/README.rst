@@ -69,12 +69,11 @@ Both scripts run on the current A0 with ``make eco-level``: gather's
 status change takes spare group ``spare_1_4`` for the bit, ``spare_1_0``
 for the NAND2 of the clamp flags and inverters of ``spare_1_2`` and
 ``spare_1_5`` that repeat the clamp net across the block, 19 nets in all.
-The top's change takes spare group ``spare_hub`` for the arbitration
-(on top-m12; ``spare_spine_upper_0`` on top-m10, below), and two inverters
-of ``spare_spine_lower_0`` and
-``spare_spine_lower_1`` that repeat gather's status output on the top's
-wire, 14 nets in all. No cell is added, moved or resized. The timing of the
-paths that A1 opens and how A0 keeps room for them is in
+The top's change takes spare group ``spare_hub`` for the arbitration and
+two inverters of ``spare_spine_lower_0`` that repeat gather's status output
+on the top's wire, 13 nets routed and the tie copy's net removed, 14 nets
+rerouted in all (on top-m12). No cell is added, moved or resized. The
+timing of the paths that A1 opens and how A0 keeps room for them is in
 ``runs/a1_timing.rst``.
 
 How the routes keep to the change's nets
@@ -92,31 +91,41 @@ last (157 moved, a clock net among them). The router does not move a wire
 whose type is FIXED, so ``eco_route`` in ``flow/eco/common.tcl`` holds
 every other net's wire as FIXED during the route and gives it back as
 ROUTED after it, in both scripts. If the held route leaves violations, the
-wires of the cells within 2 um of each go free and the router goes over
-them once more. If violations are still left, or the router finds no
-access to a pin with the wires held, the script writes the spare group's
-name and stops, and ``make eco-level`` runs it again without that group, at
-most four times.
+router goes on once more from its wires with the others still held; if
+violations are still left, the signal wires of the standard cells within
+2 um of each go free (clock nets and the partitions' nets stay held) and
+the router goes over them once more. The script counts as rerouted the
+change's own nets, the ones it removes and the freed ones whose wire path
+changed. If violations are still left, if the router
+finds no access to a pin with the wires held, or if the count passes
+``ECO_NETS_MAX`` (20, the goal of both levels, set in ``tools/eco.mk``),
+the script writes a spare group's name and stops: that of the used spare
+nearest the held route's first violation, or the flop's group where the
+router stopped. ``make eco-level`` then runs it again without that group,
+at most four times.
 
-On the mended A0 as laid out in top-m10 the top's first try, in the hub
-group, found no access to the output of the group's NOR2 with the wires
-held, and the second try took ``spare_spine_upper_0``. On top-m12, whose
-wires round the hub differ, the first try in the hub group routes with no
-violation, so ``signoff/fhs_top_a1.toml`` names that group's nets under
-``except``. Gather's held route
-takes its groups on the first try. Below M2 only the change's own nets
-change, and the tie net that the top's change leaves unconnected (computed
-from the DEFs of both revisions; the sign-off runs are in
-``runs/mended_rtl.rst``).
+On top-m12 the first try takes the second status repeater from
+``spare_spine_lower_1``, 16 um from its point, beside the crossbar's merge
+registers: the held route leaves one M3 short there, and freeing the wires
+beside it moves 12 neighbours, 27 nets in all. The second try, without
+that group, takes both repeaters from ``spare_spine_lower_0`` (the second
+23.4 um from its point) and routes with no violation and no neighbour
+moved. Gather's held route takes its groups on the first try. Below M2
+only the change's own nets change, and the tie net that the top's change
+leaves unconnected (computed from the DEFs of both revisions; the sign-off
+runs are in ``runs/line_ends.rst``).
 
 Gather's status output, which A0 held low, is driven in A1 by a spare
 INVx1 inside gather over the top's 108 um wire to the register file: its
 slew was 433 ps at the load against 320 ps (top-a1-so1). The two spare
 inverters of the top, taken nearest the points a third and two thirds of
-the way from gather's pin to the load, split the wire into three (the
-electrical check passed on v1.0's A1 in run so-ta1-x2, on top-m10's A1 in
-top-a1-so4, and on top-m12's A1 in the groups run top-a1-g1,
-``runs/line_ends.rst``).
+the way from gather's pin to the load, repeat it (the electrical check
+passed on v1.0's A1 in run so-ta1-x2 and on top-m10's A1 in top-a1-so4).
+On top-m12 both come from ``spare_spine_lower_0`` and stand side by side,
+so the wire is split in two, not three: 186 ps of slew out of the second
+at the slow corner, and setup +36.3 ps on the status path, timed by hand
+in the flow's final-timing session; the electrical check passes in
+top-a1-so6 (``runs/line_ends.rst``).
 
 Other items
 ~~~~~~~~~~~

@@ -1252,6 +1252,66 @@ are beside this file.
      -
      -
      -
+   * - top-drc-s2-m12
+     - ``bcabe85``
+     - ``fhs_top``
+     - sign-off DRC alone with ``--seed 2`` on top-m12: passes, 186 of 928 windows
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - top-a1-so5
+     - ``bcabe85``
+     - ``fhs_top_a1``
+     - sign-off on top-m12's A1 (DEF ``e92f731e``): SIGNOFF FAIL, goals: 24 nets rerouted against 20; the other 29 checks pass
+     - +6.6
+     - 0
+     - +10.9
+     -
+     - 0
+     - 5,560
+   * - top-a1-e3
+     - ``9281fa2``
+     - ``fhs_top_a1``
+     - ``make eco-level`` on top-m12: the hub group's try moves 12 neighbours (27 nets) and stops; the next, without ``spare_spine_lower_1``, reroutes 14 nets; DEF ``362d9c2b``
+     - +31.3
+     - 0
+     - +10.9
+     -
+     - 0
+     - 5,560
+   * - top-a1-so6
+     - ``a5f724e``
+     - ``fhs_top_a1``
+     - sign-off: SIGNOFF PASS, 30 checks, lock compared; layout top-a1-e3; 14 nets rerouted
+     - +31.3
+     - 0
+     - +10.9
+     -
+     - 0
+     - 5,560
+   * - top-a1-drc-s2
+     - ``a5f724e``
+     - ``fhs_top_a1``
+     - sign-off DRC alone with ``--seed 2`` on top-a1-e3, at 4 cores: stopped after 61 windows, to run again at 14
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-a1-drc-s2b
+     - ``a5f724e``
+     - ``fhs_top_a1``
+     - sign-off DRC alone with ``--seed 2`` on top-a1-e3: passes, 186 of 928 windows
+     -
+     -
+     -
+     -
+     - 0
+     -
 
 top-4's flat timing across the levels misses by 10.3 ps at the slow corner,
 and the flow's final report, which loads both corners in one session, shows
@@ -1259,8 +1319,7 @@ and the flow's final report, which loads both corners in one session, shows
 stage; at global route it reads +13.8 ps and sign-off's extraction +32 ps on
 the same layout. ``signoff.csv`` holds the figures of the last whole
 sign-off run of each level, written with ``--record``: slice-so12,
-gather-so10, top-so12, gather-a1-so7 and top-a1-so4 (top-m10's A1; top-m12's A1 has
-no whole run).
+gather-so10, top-so12, gather-a1-so7 and top-a1-so6.
 
 The final report now times the final layout as sign-off does, in OpenROAD
 with OpenRCX parasitics and one session a mode and corner
@@ -1312,3 +1371,5 @@ slice-m1 to top-m10 and their sign-off runs lay the mended RTL out anew
 (``mended_rtl.rst``), in one development build on a new machine.
 slice-so12 to top-m12 follow the line-end fault at the partitions' pins
 (``line_ends.rst``), in a development build on another new machine.
+top-drc-s2-m12 to top-a1-drc-s2b finish that work: the draw of ``--seed 2``
+on both tops, and the A1 top's rerouted-net goal (``line_ends.rst``).

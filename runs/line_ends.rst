@@ -160,13 +160,50 @@ Checks on top-m12
        TIMING PASS
    * - scan (``make check-scan``)
      - SCAN PASS at every level
-   * - A1 on top-m12 (``make eco``)
-     - 14 nets rerouted at the top, the arbitration in the hub's spare
-       group; equivalence, GDS XOR below V1 and the bench's respin run
-       pass; clocks SS 398.3 to 477.7 ps, skew 79.4 ps; FF 232.0 to 274.9 ps, skew 42.9 ps; flat timing +22.7 ps setup
-       at SS, +6.8 ps hold at FF; scan passes;
-       flow report setup +6.6 ps at SS, hold +10.9 ps at FF; DEF MD5
-       ``e92f731e``
+   * - A1 on top-m12 as first built (``make eco``)
+     - the script routed 14 nets, the arbitration in the hub's spare group
+       and the second status repeater in ``spare_spine_lower_1``; with the
+       wires beside a short there freed, nine neighbours moved, 24 nets
+       rerouted by sign-off's count; equivalence, GDS XOR below V1 and the
+       bench's respin run pass; clocks SS 398.3 to 477.7 ps, skew 79.4 ps;
+       FF 232.0 to 274.9 ps, skew 42.9 ps; flat timing +22.7 ps setup at
+       SS, +6.8 ps hold at FF; scan passes; flow report setup +6.6 ps at
+       SS, hold +10.9 ps at FF; DEF MD5 ``e92f731e``
+   * - A1 on top-m12 built again (``make eco-level``, ``make eco-equiv
+       eco-xor eco-xor-cases eco-bench eco-checks`` at ``9281fa2``)
+     - 14 nets rerouted at the top, none moved beside them: the hub's
+       spare group for the arbitration, both status repeaters in
+       ``spare_spine_lower_0``; equivalence, GDS XOR below V1 and the
+       bench's respin run pass; clocks SS 398.2 to 477.7 ps, skew 79.5
+       ps; FF 231.9 to 274.9 ps, skew 42.9 ps; flat timing +23.3 ps setup
+       at SS on ``tw_valid``, +6.8 ps hold at FF; scan passes; LINE ENDS
+       PASS on gather's A1 and the top's A1 (22,793 via-landing gaps of 19
+       to 21 nm counted at the top, not judged); flow report setup +31.3
+       ps at SS, hold +10.9 ps at FF; DEF MD5 ``362d9c2b``; gather's A1
+       DEF as before (``d5228159``)
+
+The A1 top's rerouted nets
+--------------------------
+
+Its first whole sign-off run on top-m12 (top-a1-so5) failed the goal of at
+most 20 rerouted nets with 24; the groups run top-a1-g1 had left the goals
+out. The held route of the change left one M3 short at (147.71, 106.86) um,
+beside the status repeater taken from ``spare_spine_lower_1`` among the
+crossbar's merge registers, and the script then freed the wires of every
+cell within 2 um, 243 nets with clock trunks among them:
+nine moved, three of them clock nets. Its retry left out only the
+arbitration flop's group, so every other group would have met the same
+short.
+
+The route now goes on once more with the wires held, frees only the signal
+nets of standard cells, counts the freed nets whose wire path changed, and
+fails a try whose rerouted nets pass 20; the next try leaves out the group
+of the used spare nearest the first violation (``eco/README.rst``). On
+top-m12 the first try still moved 12 neighbours (27 nets) and stopped; the
+second took both repeaters from ``spare_spine_lower_0`` and routed 13 nets
+and the removed tie net with no violation. The frozen check's exceptions
+follow that route: the status output takes a new V1 at the first
+repeater's input, and the hub flop's scan net keeps its vias.
 
 Sign-off
 --------
@@ -199,3 +236,35 @@ Sign-off
      - top-m12's A1
      - groups only (levels, frozen, routing, electrical, slack, corners,
        parasitics, LVS, equivalence): 8 pass; levels fails, since ``make eco`` had written gather's A1 GDS again after gather-a1-so6 judged it, and passes in top-a1-g2 (levels alone) after gather-a1-so7 (SIGNOFF PASS, 29 checks) judged that GDS
+   * - top-drc-s2-m12
+     - top-m12
+     - DRC alone with ``--seed 2``: passes on 186 of the die's 928 windows
+   * - top-a1-so5
+     - top-m12's A1 as first built
+     - SIGNOFF FAIL: goals, 24 nets rerouted (at most 20); the other 29
+       checks pass, setup +6.6 ps at SS
+   * - top-a1-so6
+     - top-m12's A1 built again
+     - SIGNOFF PASS, 30 checks: 14 nets rerouted, setup +31.3 ps at SS,
+       hold +10.9 ps at FF, 319.3 mW and 1.93% of drop (estimates); DRC on
+       186 windows (the default draw), LVS and the router's check pass
+   * - top-a1-drc-s2b
+     - top-m12's A1 built again
+     - DRC alone with ``--seed 2``: passes on 186 of the die's 928 windows
+
+Excerpts of the sign-off output (top-a1-so6, then top-drc-s2-m12 and
+top-a1-drc-s2b)::
+
+    PASS  electrical   13 of 13 items passed, 246 s
+    PASS  slack        36 of 36 items passed, 271 s
+    PASS  frozen       8 of 8 items passed, 405 s
+    PASS  drc          3 of 3 items passed, 4108 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS fhs_top_a1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+    PASS  drc          3 of 3 items passed, 7778 s
+            note: the deck ran on 186 of the die's 928 windows; --seed draws others
+
+    PASS  drc          3 of 3 items passed, 2870 s
+            note: the deck ran on 186 of the die's 928 windows; --seed draws others

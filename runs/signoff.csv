@@ -84,17 +84,17 @@ fhs_top_a1,bench_steady_from_ns,2941.9
 fhs_top_a1,bench_steady_to_ns,5352.1
 fhs_top_a1,bench_tw_cycles_per_write_four_slices,1.978
 fhs_top_a1,bench_tw_cycles_per_write_one_slice,6.884
-fhs_top_a1,cell_area_um2,5545.31
+fhs_top_a1,cell_area_um2,5560.24
 fhs_top_a1,core_area_um2,89592.1
 fhs_top_a1,cycles_per_pair_at_16_lanes,8
 fhs_top_a1,die_area_um2,89603.5
 fhs_top_a1,excepted_endpoints,632
 fhs_top_a1,exceptions,12
-fhs_top_a1,hold_slack_ns,0.012953
+fhs_top_a1,hold_slack_ns,0.01093
 fhs_top_a1,max_delays_ns,5.7407
 fhs_top_a1,period_ns,0.7407
-fhs_top_a1,power_mw,319.255
-fhs_top_a1,setup_slack_ns,0.024525
+fhs_top_a1,power_mw,319.291
+fhs_top_a1,setup_slack_ns,0.031318
 fhs_top_a1,synth_cells,23012
 fhs_top_a1,timed_endpoints,45334
-fhs_top_a1,wire_length_um,673268
+fhs_top_a1,wire_length_um,673552

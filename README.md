@@ -24,12 +24,15 @@ one raised during a core reset's hold, and could acknowledge for one cycle a
 master that had lowered its request; gather's pacing let a backward vector
 miss the 20-cycle latency just after a pixel-port stall; and the hand-off SDC
 sourced the sign-off command's helper. Every level was laid out anew from
-that RTL (`runs/mended_rtl.rst`), with the flow changes that the new
-placement needed. The top was then routed again from its global route on
-the same placement, since its router had carried via enclosures up to
-13 nm past the partitions' pin ends, one of them 38 nm from a slice's via
-where the kit's M4.S.2 asks 40 nm, which the sign-off DRC, reading a drawn
-fifth of the die, had not met (`runs/line_ends.rst`). Every level of A0 is signed off on these layouts. Of A1, gather is signed off; the top passed the groups that its change and the new routes touch (frozen, routing, electrical, slack, corners, parasitics, LVS and equivalence) in run top-a1-g1, and its whole sign-off run, with DRC, power, drop, bench and mutants, was not made on top-m12's A1 for lack of time. Its levels check failed there, since `make eco` had written gather's A1 GDS again after gather-a1-so6 judged it, and passed (top-a1-g2) once gather-a1-so7 had signed that GDS off.
+that RTL (`runs/mended_rtl.rst`). The top's routing keeps its metal to the
+partitions' pin ends: a blockage on each pin's track past its inner end
+holds the router's via enclosures off the partition's own metal beyond
+it, which the kit's M4.S.2 spaces 40 nm (`runs/line_ends.rst`). Every level
+of A0 and A1 is signed off on these layouts. The A1 top reroutes 14 nets
+against the goal of 20: its ECO script counts the neighbouring nets that a
+route moves and takes another spare group when the count passes the goal
+(`eco/README.rst`).
+
 Sign-off, each level in its default folder, with the specification's lock
 compared:
 
@@ -39,7 +42,7 @@ compared:
 | A0 `fhs_gather` | gather-so10 at `eee35c9` | SIGNOFF PASS, 27 checks | +21.1 ps | +4.6 ps | 30.6 mW, drop 0.18% (estimates) |
 | A0 `fhs_top` | top-so12 at `45388ef` | SIGNOFF PASS, 29 checks | +32.0 ps | +10.9 ps | 319.3 mW, drop 1.93% (estimates); levels reads slice-so12 and gather-so10 |
 | A1 `fhs_gather_a1` | gather-a1-so7 at `7b65646` | SIGNOFF PASS, 29 checks | +21.3 ps | +4.6 ps | 19 nets rerouted (goal 20), none added, moved or resized |
-| A1 `fhs_top_a1` | top-a1-g1 at `c4594d8`, nine groups only | not signed off: 8 groups pass; levels passes in top-a1-g2 against gather-a1-so7 | +6.6 ps | +10.9 ps | 14 nets rerouted (goal 20), none added, moved or resized; DRC, power, drop, bench and mutants not run on this layout |
+| A1 `fhs_top_a1` | top-a1-so6 at `a5f724e` | SIGNOFF PASS, 30 checks | +31.3 ps | +10.9 ps | 14 nets rerouted (goal 20), none added, moved or resized; 319.3 mW, drop 1.93% (estimates); levels reads slice-so12 and gather-a1-so7 |
 
 The machine had been replaced, so every level was built again from
 committed files. The partitions' layouts are those of `runs/mended_rtl.rst`
@@ -48,7 +51,7 @@ the last digit). The top's is top-m12 (`runs/line_ends.rst`): top-m10's
 placement and clock tree, routed from global route with a blockage on each
 partition pin's track past the pin's inner end, which keeps the top's
 metal to the pin end, and with the timing ECO's slew round free to size
-registers; DEF MD5 `09c5b588`, and `e92f731e` for its A1. The rebuild of
+registers; DEF MD5 `09c5b588`, and `362d9c2b` for its A1. The rebuild of
 `d0da646` first gave top-m10's DEF again (`c1d1d38c`). Every whole sign-off run
 above ran the bench as it is on main (the A1 runs with the A1 bench patch).
 
@@ -65,9 +68,9 @@ line-end check passes on every level (by hand at `45388ef`). The line-end check 
 kit's rules over the whole die, where the sign-off DRC reads a fifth of the
 top's windows and the deck's M2 and M3 rules pass some gaps at short edges:
 it passes on every level of A0 and A1, and fails on top-m10 with the one
-gap of 38 nm. A sign-off DRC run with `--seed 2`, the draw whose windows
-cover the reported place, was started on top-m11 and stopped when the
-layout changed; it was not run on top-m12.
+gap of 38 nm. The sign-off DRC with `--seed 2`, the draw whose windows
+cover the reported place, passes on top-m12 (top-drc-s2-m12, 186 windows)
+and on its A1 (top-a1-drc-s2b, 186 windows).
 
 Listed in `signoff/pending`, each with its figure and cause:
 
@@ -77,13 +80,15 @@ Listed in `signoff/pending`, each with its figure and cause:
 
 A1: gather's status change and the top's arbitration change each route
 metal-only with every other wire held, the top's in the hub's spare group
-on top-m12 (`eco/README.rst`). Both A1 scripts add, move and resize no cell; the GDS XOR below V1 shows no
-difference at any level, equivalence proves both A1 netlists, the bench
-passes the respin run on the A1 netlists, and the clock, flat timing (+22.7
-ps setup, +6.8 ps hold) and scan checks pass on the A1 layouts (`make
-eco-equiv eco-xor eco-xor-cases eco-checks eco-bench`, run at `45388ef` on
-top-m12; the line-end check on the A1 layouts by hand, as `eco-checks` now
-runs it). `make handoff REV=A0` and `REV=A1` collect
+and with both status repeaters in `spare_spine_lower_0` on top-m12
+(`eco/README.rst`). Both A1 scripts add, move and resize no cell; the GDS
+XOR below V1 shows no difference at any level, equivalence proves both A1
+netlists, the bench passes the respin run on the A1 netlists, and the
+clock (SS 398.2 to 477.7 ps, skew 79.5 ps; FF 231.9 to 274.9 ps, skew 42.9
+ps), flat timing (+23.3 ps setup at SS on `tw_valid`, +6.8 ps hold at FF),
+scan and line-end checks pass on the A1 layouts (`make eco-equiv eco-xor
+eco-xor-cases eco-bench eco-checks`, run at `9281fa2` on top-m12). Gather's
+A1 DEF from that script is the one gather-a1-so7 signed off. `make handoff REV=A0` and `REV=A1` collect
 each revision's GDS, LEF, Liberty per corner, netlist and SPEF, and write
 each level's SDC for each mode with the budgets' reference written out as a
 register clock pin, so that it loads without the sign-off command's helper
@@ -111,9 +116,6 @@ Open items of the requirements that the design does not meet:
   built and tested too (`doc/plan.rst`, Names).
 - The design synthesizes to about 95,400 cells against the 305,000 planned.
   Nothing was added to reach the count and nothing was cut.
-- The A1 top on top-m12 has no whole sign-off run: its groups run
-  top-a1-g1 leaves out the DRC, power, drop, bench, mutant and other
-  groups, which last passed on top-m10's A1 (top-a1-so4).
 
 Weaknesses found and not mended:
 
@@ -132,11 +134,14 @@ Weaknesses found and not mended:
   the top's survivor in a slice's bank claim (`u_slice3.u_banks.row_owned`,
   drawn in v1.0's release run and again in top-so9) has no argument and no
   test that kills it.
-- A1's status bit from gather to the register file meets setup at SS by
-  +6.6 ps in sign-off's timing of top-m12's A1 (top-a1-g1), which times
-  gather by its A1 Liberty view; the A1 top's worst setup on top-m10 was
-  +24.5 ps, and what took the margin was not traced. Flat timing across the
-  levels gives the same path +38.6 ps.
+- A1's two status repeaters stand side by side in `spare_spine_lower_0`,
+  the second 23.4 um from the point two thirds of the way to the load,
+  since the group beside that point left a short that only moving
+  neighbouring wires cleared. The wire is therefore split in two, not
+  three: 186 ps of slew out of the second repeater (limit 320 ps; the
+  electrical check passes in top-a1-so6) and +36.3 ps of setup at SS on
+  the status path, timed by hand in the flow's final-timing session on
+  top-m12's A1.
 - The line-end check counts and does not judge the gaps of 19 to 21 nm
   between the 34 nm sides of the supply grid's M3 via landings and the wire
   on the next track (3,247 in the slice, 6,772 in gather, 22,784 at the
@@ -167,8 +172,8 @@ figures that include them are estimates.
 
 | target | specification | A0 | A1 | run |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 740.7 ps | slice +26.1 ps, gather +21.1 ps, top +32.0 ps; flat across the levels +20.9 ps on `tw_valid` | gather +21.3 ps, top +6.6 ps (groups run); flat +22.7 ps | slice-so12, gather-so10, top-so12; gather-a1-so7, top-a1-g1; `make check-flat`, `make eco-checks` |
-| hold at SS and FF | met | slice +3.7 ps, gather +4.6 ps, top +10.9 ps; flat +6.8 ps | gather +4.6 ps, top +10.9 ps (groups run); flat +6.8 ps | as above |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 740.7 ps | slice +26.1 ps, gather +21.1 ps, top +32.0 ps; flat across the levels +20.9 ps on `tw_valid` | gather +21.3 ps, top +31.3 ps; flat +23.3 ps | slice-so12, gather-so10, top-so12; gather-a1-so7, top-a1-so6; `make check-flat`, `make eco-checks` |
+| hold at SS and FF | met | slice +3.7 ps, gather +4.6 ps, top +10.9 ps; flat +6.8 ps | gather +4.6 ps, top +10.9 ps; flat +6.8 ps | as above |
 | register-port clock | 200 MHz, asynchronous | crossings synchronized or qualified and bounded by one core period | as A0 | crossings check of each sign-off run |
 | scan shift | 100 MHz, 8 chains a partition, 9 at the top | every chain shifts with the right length and inversion at every level | as A0, with the spare flops on their chains | `make check-scan`, `make eco-checks` |
 | insertion delay and skew | at most 640 ps, skew within 120 ps | 398.2 to 477.6 ps, skew 79.5 ps (SS); 231.9 to 274.9 ps, skew 43.0 ps (FF) | 398.3 to 477.7 ps, skew 79.4 ps (SS); 232.0 to 274.9 ps, skew 42.9 ps (FF) | `make check-clocks`, `make eco-checks` |
@@ -178,8 +183,8 @@ figures that include them are estimates.
 | utilization at start | 62% | slice 63.0% (listed), gather and top pass | unchanged | `make ci-checks` |
 | channels between partitions | at most 12 um | 11.97 um | unchanged | `make ci-checks` |
 | routing layers | M6 in partitions, M7 at the top, M8 and M9 power | as specified | only routing above M1 changed | `make ci-checks`; GDS XOR |
-| DRC, LVS, the router's check | no marker | slice, gather and top pass all three; no gap at a line end under the kit's rules over the whole die | gather passes all three; the top passes LVS and the router's check in its groups run, its DRC in windows not run; no gap at a line end under the kit's rules | sign-off runs; `make check-line-ends` and by hand on A1 |
-| static IR drop | 0.5% in each partition, 2.0% at the top | slice 0.23%, gather 0.18%; top 1.93% (estimates) | gather 0.18%; the top's not run on top-m12's A1 | sign-off ir check |
+| DRC, LVS, the router's check | no marker | slice, gather and top pass all three, the top's DRC also in the draw of `--seed 2`; no gap at a line end under the kit's rules over the whole die | gather and top pass all three, the top's DRC also in the draw of `--seed 2`; no gap at a line end under the kit's rules | sign-off runs; `make check-line-ends`, `make eco-checks` |
+| static IR drop | 0.5% in each partition, 2.0% at the top | slice 0.23%, gather 0.18%; top 1.93% (estimates) | gather 0.18%, top 1.93% (estimates) | sign-off ir check |
 | spare cells | 2 to 3% of cell area, every point within 20 um | slice 2.73%, gather 2.54%, every point within 17.2 and 8.7 um; top 2.53%, one point 20.7 um from a group (listed) | spares used: one flop, gates and two inverters at the top, gather's as in `eco/README.rst` | `make ci-checks` |
 | cells | about 305,000 planned | about 95,400 synthesized (4 x 11,519 + 26,327 + 22,976) at LANES 16 | no cell added | synthesis |
 
